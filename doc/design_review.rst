@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: ordinary traffic, limits, errors, resets and mode changes, and the
+timing, area and power budgets. Each fault that could be shown is a row below,
+with its failing case, its severity, the fix in the plan or the reason for
+none, and the test or run that covers it. Rows DR-11 to DR-16 come from a
+second reading of the plan against the requirements.
+
+Test names refer to the testbench's runs (``+test=NAME``) and to the models of
+the queue manager (doc/qmgr_model.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A locked queue sends a three-cell packet. The grant loop would need the
+       second cell's eop from the link RAM in the cycle that the RAM gives it,
+       so multi-cell packets ran at about two thirds of line rate.
+     - The sop cell carries the packet length. Credits, shaper and deficits
+       are charged for the whole packet at sop, and the lock counts cells down
+       from the length. The grant loop reads no macro output.
+     - Bench run with one queue sending 2 to 144-cell packets among backlogged
+       queues, ``out_rate_pct`` 100. Pipeline model.
+   * - DR-2
+     - high
+     - A register in front of the link RAMs inside the chase loop made one
+       hop take two cycles and hid a cycle of grant to first beat.
+     - The link RAM address pins are driven from the chase select, so the
+       macro's input register is the loop register. Grant to first beat is 5
+       cycles at the ports.
+     - ``grant_to_beat_cycles`` and ``out_rate_pct`` in the workload run.
+       Placed slack of the chase loop in the run record.
+   * - DR-3
+     - high
+     - Two queues on a VL with one packet's credit. Counters at the east edge
+       saw the grant a cycle late, so a second packet left without credit.
+     - Per-VL counters in the hub, charged for the whole packet in the grant
+       cycle. Returns are added late, which can only delay a grant.
+     - Bench run with one packet's credit on a VL shared by two queues, and a
+       bench check that no cell leaves without credit.
+   * - DR-4
+     - high
+     - A shaped queue with 4 KB packets among 31 backlogged queues, checked per
+       cell under the lock, idled the port for about 280 cycles. A disable of
+       a locked queue did the same.
+     - Enable, shaper, pause and credits are judged at sop only. The token
+       count is signed and falls at most one packet below zero.
+     - Workload with a shaped queue and 4 KB packets at 100% out rate. APB
+       disable of a locked queue in mid-packet.
+   * - DR-5
+     - high
+     - Configuration registers behind clock gates enabled only by their write
+       strobe got no edge in reset and never took their reset values.
+     - Every gate in front of registers with a reset value is also enabled by
+       the synchronized reset.
+     - Four-state simulation in which no control output is unknown after
+       reset. Gate-level runs from random and all-ones starts.
+   * - DR-6
+     - medium
+     - A queue holds one single-cell packet X, which is granted in cycle 0,
+       and the next packet's first cell Y is enqueued in cycle 1 or 2. The
+       stale link of X overwrote the head set by the enqueue, and Y's packet
+       was lost.
+     - The lookahead takes an enqueued cell directly when every cell of the
+       queue is already in it, and a link read is issued only for a cell that
+       exists beyond the lookahead. Enqueue and dequeue of one queue in one
+       cycle are both defined.
+     - Pipeline model with enqueues at g+1 and g+2 onto a one-cell queue. The
+       same cases as directed bench tests.
+   * - DR-7
+     - medium
+     - The synchronized reset rises while the registered ``in_ready`` is 1
+       and ``in_valid`` is high. The transfer completes while the input
+       register is being cleared, and the cell is lost.
+     - ``in_ready`` is forced low by the synchronized reset with no register
+       in between.
+     - Bench run with the core reset alone in mid-traffic and ``in_valid``
+       held high across the reset edge.
+   * - DR-8
+     - medium
+     - An ETS group with quanta of 512 bytes and 4 KB packets idled seven
+       cycles at each round boundary.
+     - Every quantum is at least 9,216 bytes, enforced by the registers, so
+       one raise lifts every member above zero.
+     - Bench run with the smallest legal quanta and the largest packets, no
+       bubble at round boundaries.
+   * - DR-9
+     - medium
+     - The hub was placed where the corridor crosses the central band, about
+       1,600 um2 for 4,300 um2 of cells, so it spread along the band and added
+       100 to 200 um to the grant and chase loops.
+     - The hub fills the corridor from about 20% to 80% of the core height,
+       straddling the two pass-through fences, with the link RAMs at its
+       centre.
+     - Placement run: the hub's region, its cell area and the slack of the
+       grant and chase loops, in the run record.
+   * - DR-10
+     - medium
+     - ``cells = 100000`` in the limits lets synthesis reach 150,000 cells.
+     - None. ``cells`` is a ceiling for the synthesis check. The planned size
+       is held by the first synthesis count and ``NUM_QUEUES``.
+     - First synthesis count and the ``NUM_QUEUES`` choice in runs/.
+   * - DR-11
+     - high
+     - Queues A (strict, 9,216-byte packet, 144 blocks) and B (low, 64-byte
+       packets) share a VL whose credits trickle back one block at a time. B
+       is eligible at every return and A never reaches 144, so A starves.
+     - VL claims: the highest-ranked queue that lacks only credit claims its
+       VL, and other queues on that VL wait until it is granted or stops being
+       a candidate.
+     - Bench run with credits returned one block at a time: A leaves first.
+   * - DR-12
+     - high
+     - A strict queue of one-cell packets was ineligible for two cycles after
+       each grant while its next head came from the link RAM, so a lower queue
+       of 144-cell packets took the link in between. The strict queue got one
+       cell in 145.
+     - A three-cell lookahead per queue in flip-flops, refilled by enqueues
+       and the chase, so the next head is ready at the next arbitration.
+       Shaper conformance includes the previous cycle's grant.
+     - Bench run with a strict queue of one-cell packets against a lower
+       queue of 144-cell packets: the strict queue gets every cycle.
+   * - DR-13
+     - high
+     - The queue is chosen from the class, but the VL came from the queue. Two
+       packets of one class with SLs on different VLs left on one VL and were
+       charged to the wrong credits.
+     - The packet's VL is stored in the link word's metadata in place of the
+       valid-byte count, which follows from the length. Credits and ``eg_sb``
+       use the head packet's VL.
+     - Bench run with one class and two SLs mapped to different VLs.
+   * - DR-14
+     - high
+     - A core reset alone either lost credits that were free or overran the
+       link layer with credits for blocks still occupied, because the credit
+       port had no ready and no initial count.
+     - ``eg_credit_ready``, low in reset. Counters reset to zero, and the link
+       layer advertises all its free blocks when the signal rises.
+     - Bench run with a core reset alone in mid-traffic and a link-layer
+       model that re-advertises.
+   * - DR-15
+     - medium
+     - A paused priority kept receiving packets, filled the shared buffer and
+       stopped every other priority through ``in_ready``. A disabled queue did
+       the same.
+     - Per-priority cell limits with an ``in_stop`` output each. A packet
+       that would pass its limit is discarded and counted, as is a packet for
+       a disabled queue.
+     - Bench run with a paused priority under traffic: others keep their
+       rate, the paused one stops at its limit.
+   * - DR-16
+     - medium
+     - A class hashed over several queues, each with its own bucket, could not
+       be held to one class rate.
+     - The queue is selected from the class alone, one queue per class, so a
+       bucket covers a whole class.
+     - Bench run checking that each class lands in its own queue.
