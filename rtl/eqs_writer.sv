@@ -1,0 +1,635 @@
+// Ingress pipeline from the west pins to the buffer write and the enqueue.
+module eqs_writer #(
+  parameter int NUM_QUEUES = 32
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_en,
+
+  // INGRESS PORTS
+  input  logic                    in_valid,
+  input  logic [511:0]            in_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]             in_sb,              // bits 63:30 are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    in_ready,
+  output logic [7:0]              in_stop,
+
+  // CONFIGURATION
+  input  logic [NUM_QUEUES-1:0]   cfg_en,
+  input  logic [3*NUM_QUEUES-1:0] cfg_prio,
+  input  logic [87:0]             cfg_prio_limit,     // 8 x 11
+  input  logic [47:0]             cfg_pcp_class,      // 8 x 6
+  input  logic [63:0]             cfg_sl_vl,          // 16 x 4
+  input  logic [383:0]            cfg_dscp_class,     // 64 x 6
+
+  // STATUS
+  output logic [31:0]             st_drop_count,
+  output logic [31:0]             st_mismatch_count,
+  output logic [10:0]             st_free_cells,
+
+  // BUFFER WRITE, STAGE A
+  output logic                    buf_wr_valid,
+  output logic [9:0]              buf_wr_addr,
+  output logic [511:0]            buf_wr_data,
+
+  // READER
+  input  logic                    read_valid,
+  input  logic [1:0]              read_bank,
+  input  logic                    free_valid,
+  input  logic [9:0]              free_addr,
+  input  logic [5:0]              free_queue,
+
+  // HUB, STAGE W
+  output logic                    enq_valid,
+  output logic [5:0]              enq_queue,
+  output logic [9:0]              enq_addr,
+  output logic [19:0]             enq_meta,
+  input  logic                    lwb_stall
+);
+
+  localparam int BANKS = 4;
+  localparam int PRIOS = 8;
+  localparam logic [13:0] MAX_LENGTH = 14'd9216;
+  localparam logic [10:0] BUFFER_CELLS = 11'd1024;
+  localparam logic [7:0] MAX_PACKET_CELLS = 8'd144;
+
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_STORE,
+    MODE_DROP,
+    MODE_PAD
+  } mode_t;
+
+  // Index of the lowest set bit of 4 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [1:0] lowest4(input logic [3:0] x);
+    logic [1:0] index;
+    index[1] = !x[0] && !x[1];
+    index[0] = !x[0] && (x[1] || !x[2]);
+    return index;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Lowest set bit of 256, kept in place
+  function automatic logic [255:0] lowest_bit256(input logic [255:0] x);
+    logic [15:0]  group_any;
+    logic [15:0]  group_clear;
+    logic [255:0] result;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |x[16*g +: 16];
+    end
+    for (int g = 0; g < 16; g++) begin
+      group_clear[g] = ~|(group_any & ((16'd1 << g) - 16'd1));
+    end
+    for (int g = 0; g < 16; g++) begin
+      for (int i = 0; i < 16; i++) begin
+        result[16*g + i] = x[16*g + i] & group_clear[g] & ~|(x[16*g +: 16] & ((16'd1 << i) - 16'd1));
+      end
+    end
+    return result;
+  endfunction
+
+  // Index of a one-hot 256-bit vector
+  function automatic logic [7:0] index256(input logic [255:0] onehot);
+    logic [7:0] index;
+    index = '0;
+    for (int i = 0; i < 256; i++) begin
+      index = index | (onehot[i] ? 8'(i) : 8'd0);
+    end
+    return index;
+  endfunction
+
+  // STAGE I, INPUT REGISTER
+  logic         ready_q;
+  logic         take;
+  logic         i_valid;
+  logic         i_moves;
+  logic         i_valid_next;
+  logic         i_gclk;
+  logic [511:0] i_data;
+  logic [29:0]  i_sb;
+
+  assign in_ready = ready_q && !rst;
+  assign take = in_valid && in_ready;
+  assign i_valid_next = take || (i_valid && !i_moves);
+
+  eqs_clock_gate u_input_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_en),
+    .gclk    (i_gclk)
+  );
+
+  always_ff @(posedge i_gclk) begin
+    i_data <= in_data;
+    i_sb <= in_sb[29:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      i_valid <= 1'b0;
+    end else begin
+      i_valid <= i_valid_next;
+    end
+  end
+
+  // STAGE M, CLASS LOOKUP
+  logic [13:0] i_length;
+  logic [5:0]  map_queue;
+  logic [3:0]  map_vl;
+  logic        map_queue_ok;
+  logic [63:0] map_en_table;
+  logic [191:0] prio_table;           // padded to 64 classes
+  logic        map_en;
+  logic [2:0]  map_prio;
+  logic        map_length_bad;
+  logic [7:0]  map_cells;
+
+  assign i_length = i_sb[13:0];
+
+  eqs_mapper u_mapper (
+    .sl             (i_sb[17:14]),
+    .pcp            (i_sb[20:18]),
+    .dscp           (i_sb[26:21]),
+    .use_dscp       (i_sb[27]),
+    .cfg_pcp_class  (cfg_pcp_class),
+    .cfg_sl_vl      (cfg_sl_vl),
+    .cfg_dscp_class (cfg_dscp_class),
+    .queue_id       (map_queue),
+    .vl             (map_vl)
+  );
+
+  // A class without a queue is treated as a disabled queue. The tables are
+  // padded to 64 classes, so the lookups need no range check in front.
+  assign map_queue_ok = map_queue < 6'(NUM_QUEUES);
+  assign map_en_table = 64'(cfg_en);
+  assign prio_table = 192'(cfg_prio);
+  assign map_en = map_queue_ok && map_en_table[map_queue];
+  assign map_prio = prio_table[3*map_queue +: 3];
+  assign map_length_bad = (i_length == 14'd0) || (i_length > MAX_LENGTH);
+  assign map_cells = i_length[13:6] + {7'd0, |i_length[5:0]};
+
+  // STAGE M, SKID BUFFER
+  typedef struct packed {
+    logic        sop;
+    logic        eop;
+    logic [13:0] length;
+    logic [3:0]  vl;
+    logic [5:0]  queue_id;
+    logic        en;
+    logic [2:0]  prio;
+    logic [7:0]  cells;
+    logic        length_bad;
+  } cell_info_t;
+
+  cell_info_t   i_info;
+  cell_info_t   main_info;
+  cell_info_t   spare_info;
+  logic [511:0] main_data;
+  logic [511:0] spare_data;
+  logic         main_valid;
+  logic         spare_valid;
+  logic         pop;
+  logic         main_take_spare;
+  logic         main_take_input;
+  logic         main_load;
+  logic         spare_take_input;
+  logic         main_valid_next;
+  logic         spare_valid_next;
+  logic         main_gclk;
+  logic         spare_gclk;
+
+  assign i_info.sop = i_sb[28];
+  assign i_info.eop = i_sb[29];
+  assign i_info.length = i_length;
+  assign i_info.vl = map_vl;
+  assign i_info.queue_id = map_queue;
+  assign i_info.en = map_en;
+  assign i_info.prio = map_prio;
+  assign i_info.cells = map_cells;
+  assign i_info.length_bad = map_length_bad;
+
+  assign main_take_spare = main_valid && pop && spare_valid;
+  assign main_take_input = i_valid && (!main_valid || (pop && !spare_valid));
+  assign main_load = main_take_spare || main_take_input;
+  assign spare_take_input = i_valid && main_valid && (spare_valid ? pop : !pop);
+  assign i_moves = main_take_input || spare_take_input;
+
+  assign main_valid_next = main_load || (main_valid && !pop);
+  assign spare_valid_next = spare_take_input || (spare_valid && !pop);
+
+  eqs_clock_gate u_main_gate (
+    .clk     (clk),
+    .en      (main_load),
+    .test_en (test_en),
+    .gclk    (main_gclk)
+  );
+
+  eqs_clock_gate u_spare_gate (
+    .clk     (clk),
+    .en      (spare_take_input),
+    .test_en (test_en),
+    .gclk    (spare_gclk)
+  );
+
+  always_ff @(posedge main_gclk) begin
+    main_data <= main_take_spare ? spare_data : i_data;
+    main_info <= main_take_spare ? spare_info : i_info;
+  end
+
+  always_ff @(posedge spare_gclk) begin
+    spare_data <= i_data;
+    spare_info <= i_info;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      main_valid <= main_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  // STAGE A, BANK CHOICE
+  logic             lwb_stall_q;
+  logic [BANKS-1:0] cand_valid;
+  logic [7:0]       cand_row [BANKS];
+  logic [BANKS-1:0] bank_usable;
+  logic [BANKS-1:0] bank_rotated;
+  logic [1:0]       bank_first;
+  logic [1:0]       bank_pointer;
+  logic [1:0]       alloc_bank;
+  logic             alloc_ok;
+  logic             go;
+  logic             alloc_fire;
+  logic [9:0]       alloc_addr;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_usable
+    assign bank_usable[b] = cand_valid[b] && !(read_valid && (read_bank == 2'(b)));
+    assign bank_rotated[b] = bank_usable[2'(b) + bank_pointer];
+  end
+
+  assign bank_first = lowest4(bank_rotated);
+  assign alloc_ok = |bank_usable;
+  assign alloc_bank = bank_first + bank_pointer;
+  assign alloc_addr = {alloc_bank, cand_row[alloc_bank]};
+
+  // A waits for a usable cell even when it only drops, which keeps the
+  // length check out of the skid enables. The registered lwb_stall holds A
+  // as well, so at most one enqueue follows the first cycle it is seen.
+  assign go = alloc_ok && !lwb_stall_q;
+
+  // STAGE A, LENGTH REPAIR AND DISCARD
+  mode_t       mode;
+  mode_t       mode_next;
+  logic [7:0]  remain;
+  logic [7:0]  remain_next;
+  logic [5:0]  packet_queue;
+  logic [3:0]  packet_vl;
+  logic [13:0] packet_length;
+  logic [10:0] occupancy [PRIOS];
+  logic [11:0] main_need [PRIOS];
+  logic [PRIOS-1:0] prio_over;
+  logic        over_limit;
+  logic        discard;
+  logic        act_write;
+  logic        write_try;
+  logic        act_pad;
+  logic        act_pop;
+  logic        act_new;
+  logic        act_drop;
+  logic        act_mismatch;
+  logic        write_sop;
+  logic        write_eop;
+  logic        remain_last;
+  logic        main_last;
+
+  // The limit check runs for every priority at once and the main cell's
+  // priority picks the result, so no multiplexer sits in front of the adders.
+  for (genvar p = 0; p < PRIOS; p++) begin : g_need
+    assign main_need[p] = {1'b0, occupancy[p]} + {4'd0, main_info.cells};
+    assign prio_over[p] = main_need[p] > {1'b0, cfg_prio_limit[11*p +: 11]};
+  end
+
+  assign over_limit = prio_over[main_info.prio];
+  assign discard = main_info.length_bad || !main_info.en || over_limit;
+  assign remain_last = remain == 8'd1;
+  assign main_last = main_info.cells == 8'd1;
+
+  always_comb begin
+    mode_next = mode;
+    remain_next = remain;
+    act_write = 1'b0;
+    act_pad = 1'b0;
+    act_pop = 1'b0;
+    act_new = 1'b0;
+    act_drop = 1'b0;
+    act_mismatch = 1'b0;
+    write_sop = 1'b0;
+    write_eop = 1'b0;
+    case (mode)
+      MODE_PAD: begin
+        act_write = 1'b1;
+        act_pad = 1'b1;
+        write_eop = remain_last;
+        remain_next = remain - 8'd1;
+        mode_next = remain_last ? MODE_IDLE : MODE_PAD;
+      end
+      MODE_STORE: begin
+        if (main_valid && main_info.sop) begin
+          // A sop cuts the open packet short: its first pad cell goes now
+          // and the sop waits in the skid.
+          act_write = 1'b1;
+          act_pad = 1'b1;
+          act_mismatch = 1'b1;
+          write_eop = remain_last;
+          remain_next = remain - 8'd1;
+          mode_next = remain_last ? MODE_IDLE : MODE_PAD;
+        end else if (main_valid) begin
+          act_write = 1'b1;
+          act_pop = 1'b1;
+          write_eop = remain_last;
+          remain_next = remain - 8'd1;
+          if (remain_last) begin
+            act_mismatch = !main_info.eop;
+            mode_next = main_info.eop ? MODE_IDLE : MODE_DROP;
+          end else begin
+            act_mismatch = main_info.eop;
+            mode_next = main_info.eop ? MODE_PAD : MODE_STORE;
+          end
+        end
+      end
+      default: begin
+        if (main_valid && main_info.sop) begin
+          act_pop = 1'b1;
+          if (discard) begin
+            act_drop = 1'b1;
+            mode_next = main_info.eop ? MODE_IDLE : MODE_DROP;
+          end else begin
+            act_write = 1'b1;
+            act_new = 1'b1;
+            write_sop = 1'b1;
+            write_eop = main_last;
+            remain_next = main_info.cells - 8'd1;
+            if (main_last) begin
+              act_mismatch = !main_info.eop;
+              mode_next = main_info.eop ? MODE_IDLE : MODE_DROP;
+            end else begin
+              act_mismatch = main_info.eop;
+              mode_next = main_info.eop ? MODE_PAD : MODE_STORE;
+            end
+          end
+        end else if (main_valid) begin
+          // Stray cell outside a packet, or the tail of a dropped packet
+          act_pop = 1'b1;
+          act_mismatch = mode == MODE_IDLE;
+          if (mode == MODE_DROP) begin
+            mode_next = main_info.eop ? MODE_IDLE : MODE_DROP;
+          end
+        end
+      end
+    endcase
+  end
+
+  // The buffer is written for every sop before its discard is known, which
+  // keeps the limit check off the long wires to the slice channels. A
+  // discarded sop leaves its data in the bank's candidate row, which stays
+  // free.
+  assign write_try = (mode == MODE_PAD) || (main_valid && ((mode == MODE_STORE) || main_info.sop));
+
+  assign pop = go && act_pop;
+  assign alloc_fire = go && act_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= MODE_IDLE;
+      remain <= 8'd0;
+    end else if (go) begin
+      mode <= mode_next;
+      remain <= remain_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_queue <= 6'd0;
+      packet_vl <= 4'd0;
+      packet_length <= 14'd0;
+    end else if (go && act_new) begin
+      packet_queue <= main_info.queue_id;
+      packet_vl <= main_info.vl;
+      packet_length <= main_info.length;
+    end
+  end
+
+  // STAGE A, BUFFER WRITE
+  assign buf_wr_valid = go && write_try;
+  assign buf_wr_addr = alloc_addr;
+  assign buf_wr_data = act_pad ? 512'd0 : main_data;
+
+  // STAGE W, ENQUEUE
+  logic [5:0]  write_queue;
+  logic [3:0]  write_vl;
+  logic [13:0] write_length;
+
+  assign write_queue = act_new ? main_info.queue_id : packet_queue;
+  assign write_vl = act_new ? main_info.vl : packet_vl;
+  assign write_length = act_new ? main_info.length : packet_length;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_valid <= 1'b0;
+      enq_queue <= 6'd0;
+      enq_addr <= 10'd0;
+      enq_meta <= 20'd0;
+    end else begin
+      enq_valid <= alloc_fire;
+      if (alloc_fire) begin
+        enq_queue <= write_queue;
+        enq_addr <= alloc_addr;
+        enq_meta <= {write_length, write_vl, write_eop, write_sop};
+      end
+    end
+  end
+
+  // READY
+  // Three cells fit in I and the skid, and a cell taken in the next cycle
+  // needs one of them with no pop assumed.
+  logic pad_next;
+  logic ready_next;
+
+  assign pad_next = go ? (mode_next == MODE_PAD) : (mode == MODE_PAD);
+  assign ready_next = !(main_valid_next && spare_valid_next && i_valid_next) && !pad_next && !lwb_stall;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      lwb_stall_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+      lwb_stall_q <= lwb_stall;
+    end
+  end
+
+  // FREE BITMAPS AND CANDIDATES
+  // Each bank keeps one free row taken out of its bitmap, so the bank choice
+  // never waits for the 256-bit search.
+  logic             free_q_valid;
+  logic [9:0]       free_q_addr;
+  logic [5:0]       free_q_queue;
+  logic [255:0]     free_map [BANKS];
+  logic [255:0]     free_row_select;
+  logic [10:0]      free_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_q_valid <= 1'b0;
+      free_q_addr <= 10'd0;
+      free_q_queue <= 6'd0;
+    end else begin
+      free_q_valid <= free_valid;
+      if (free_valid) begin
+        free_q_addr <= free_addr;
+        free_q_queue <= free_queue;
+      end
+    end
+  end
+
+  always_comb begin
+    free_row_select = '0;
+    free_row_select[free_q_addr[7:0]] = 1'b1;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_free
+    logic         any_free;
+    logic [7:0]   lowest;
+    logic [255:0] lowest_bit;
+    logic         consumed;
+    logic         refill;
+    logic         set_free;
+    logic [255:0] take_select;
+
+    assign any_free = |free_map[b];
+    assign lowest_bit = lowest_bit256(free_map[b]);
+    assign lowest = index256(lowest_bit);
+    assign consumed = alloc_fire && (alloc_bank == 2'(b));
+    assign refill = consumed || !cand_valid[b];
+    assign set_free = free_q_valid && (free_q_addr[9:8] == 2'(b));
+
+    assign take_select = refill ? lowest_bit : 256'd0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        free_map[b] <= '1;
+        cand_valid[b] <= 1'b0;
+        cand_row[b] <= 8'd0;
+      end else begin
+        free_map[b] <= (free_map[b] & ~take_select) | (set_free ? free_row_select : 256'd0);
+        if (refill) begin
+          cand_valid[b] <= any_free;
+          cand_row[b] <= lowest;
+        end
+      end
+    end
+
+    a_free_once : assert property (@(posedge clk) disable iff (rst) !(set_free && free_map[b][free_q_addr[7:0]]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_pointer <= 2'd0;
+      free_count <= BUFFER_CELLS;
+    end else begin
+      if (alloc_fire) begin
+        bank_pointer <= alloc_bank + 2'd1;
+      end
+      if (free_q_valid && !alloc_fire) begin
+        free_count <= free_count + 11'd1;
+      end else if (alloc_fire && !free_q_valid) begin
+        free_count <= free_count - 11'd1;
+      end
+    end
+  end
+
+  assign st_free_cells = free_count;
+
+  // PRIORITY OCCUPANCY
+  logic       release_valid;
+  logic [2:0] release_prio;
+
+  // The queue's priority is looked up a cycle after the free, off the
+  // occupancy update path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+      release_prio <= 3'd0;
+    end else begin
+      release_valid <= free_q_valid;
+      release_prio <= prio_table[3*free_q_queue +: 3];
+    end
+  end
+
+  // Both outcomes of an add are formed from registers, and the late add only
+  // selects between them.
+  for (genvar p = 0; p < PRIOS; p++) begin : g_prio
+    logic        add;
+    logic        sub;
+    logic [10:0] keep_value;
+    logic [11:0] add_sum;
+    logic [10:0] add_value;
+    logic [11:0] stop_level;
+
+    assign add = go && act_new && (main_info.prio == 3'(p));
+    assign sub = release_valid && (release_prio == 3'(p)) && (occupancy[p] != 11'd0);
+    assign keep_value = occupancy[p] - (sub ? 11'd1 : 11'd0);
+    assign add_sum = main_need[p] - (sub ? 12'd1 : 12'd0);
+    assign add_value = (add_sum > {1'b0, BUFFER_CELLS}) ? BUFFER_CELLS : add_sum[10:0];
+    assign stop_level = {1'b0, occupancy[p]} + {4'd0, MAX_PACKET_CELLS};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        occupancy[p] <= 11'd0;
+        in_stop[p] <= 1'b0;
+      end else begin
+        occupancy[p] <= add ? add_value : keep_value;
+        in_stop[p] <= stop_level > {1'b0, cfg_prio_limit[11*p +: 11]};
+      end
+    end
+  end
+
+  // DROP AND MISMATCH COUNTS
+  logic        drop_event;
+  logic        mismatch_event;
+  logic [31:0] drop_count;
+  logic [31:0] mismatch_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_event <= 1'b0;
+      mismatch_event <= 1'b0;
+      drop_count <= 32'd0;
+      mismatch_count <= 32'd0;
+    end else begin
+      drop_event <= go && act_drop;
+      mismatch_event <= go && act_mismatch;
+      if (drop_event) begin
+        drop_count <= drop_count + 32'd1;
+      end
+      if (mismatch_event) begin
+        mismatch_count <= mismatch_count + 32'd1;
+      end
+    end
+  end
+
+  assign st_drop_count = drop_count;
+  assign st_mismatch_count = mismatch_count;
+
+  // ASSERTIONS
+  a_input_room : assert property (@(posedge clk) disable iff (rst) !(take && i_valid && !i_moves));
+  a_pop_valid : assert property (@(posedge clk) disable iff (rst) !(pop && !main_valid));
+  a_write_tried : assert property (@(posedge clk) disable iff (rst) !(alloc_fire && !write_try));
+
+endmodule
