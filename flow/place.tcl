@@ -1,0 +1,109 @@
+set flow_dir [file dirname [info script]]
+set results $::env(RESULTS)
+set ::env(PNR_DB) $results/2_floorplan.odb
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+
+# FIRST GLOBAL PLACEMENT
+# Wire length only, to give the scan chains their order. Utilization is judged
+# on this placement, before any repair adds cells. The target density lies
+# above the 0.7 that the hub region is sized for, so the other units pack as
+# closely as the hub does.
+set density 0.75
+global_placement -density $density
+write_def $results/3_1_global.def
+
+# SCAN CHAINS
+scan_stitch_chains 16 $results/scan_chains.rpt
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# SETUP REPAIR
+# Sizing, buffering and threshold swaps at the slow corner, on placement
+# wires. The SLVT share is held to its limit by the project's own check.
+repair_timing -setup -setup_margin 0
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+set timing [open $results/3_place_timing.rpt w]
+proc report_group {channel title from to} {
+  puts $channel "\n$title"
+  if {[llength $from] == 0 || [llength $to] == 0} {
+    puts $channel "no such path"
+    return
+  }
+  with_output_to_variable text {
+    report_checks -path_delay max -from $from -to $to -format full -digits 1 -fields {fanout cap slew}
+  }
+  puts $channel $text
+}
+puts $timing [format "wns_ps %.1f" [sta::worst_slack -max]]
+puts $timing [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+with_output_to_variable text {
+  report_checks -path_delay max -path_group clk -format end -group_path_count 20 -digits 1
+  report_checks -path_delay max -path_group clk -digits 1 -fields {fanout cap slew}
+  report_checks -path_delay max -path_group pclk -digits 1
+}
+puts $timing $text
+
+set hub_registers [get_cells -quiet -filter "is_sequential" {u_sched.* u_qmgr.* u_shaper.*}]
+report_group $timing "GRANT LOOP" [get_cells -quiet -filter "is_sequential" u_sched.*] [get_cells -quiet -filter "is_sequential" u_sched.*]
+set link_macros [get_cells -quiet {u_buffer.g_bank*.u_link.u_macro}]
+report_group $timing "LINK CHASE LOOP" $link_macros $link_macros
+set data_macros [get_cells -quiet {u_buffer.g_bank*.g_slice*.u_data.u_macro}]
+report_group $timing "DATA MACRO READ" $data_macros [all_registers -edge_triggered]
+report_group $timing "LINK MACRO READ" $link_macros $hub_registers
+close $timing
+check_setup -verbose > $results/3_place_checks.rpt
+
+# CONSTRAINT COVERAGE
+# Every endpoint must be timed and every port must have its delay, so the
+# placement stops here on anything that check_setup lists.
+set channel [open $results/3_place_checks.rpt]
+set findings [string trim [read $channel]]
+close $channel
+if {$findings ne ""} {
+  error "constraints leave paths untimed, see $results/3_place_checks.rpt"
+}
+
+# NETLIST FOR THE EQUIVALENCE CHECK
+# Taps have no function and no Liberty view, so the netlist leaves them out.
+write_verilog -remove_cells {TAPCELL*} $results/3_place.v
+
+# HUB AREA
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hub_area 0.0
+set hub_cells 0
+foreach inst [[$block findGroup hub] getInsts] {
+  set master [$inst getMaster]
+  set hub_area [expr {$hub_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  incr hub_cells
+}
+set report [open $results/3_place.rpt w]
+puts $report [format "hub_cells %d" $hub_cells]
+puts $report [format "hub_cell_area_um2 %.1f" $hub_area]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $report [format "region %s %.2f %.2f %.2f %.2f" [$region getName] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+puts $report [format "wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+close $report
+exit

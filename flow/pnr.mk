@@ -1,0 +1,71 @@
+# FLOORPLAN AND PLACEMENT
+# Each stage starts from the database of the stage before it, and runs again
+# only when the content of its inputs changes: a stage's key is the hash of its
+# scripts, its inputs and the key of the stage before.
+
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/eqs_top.v
+EQUIV_NETLIST = $(PNR_DIR)/3_place.v
+PNR_SDC ?= constraints/eqs_func.sdc
+PYTHON ?= python3
+IMAGE_TOOL ?= openroad
+
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS)
+
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS = $(PNR_DIR)/2_floorplan.key $(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl flow/image.tcl
+
+# $(1) stage, $(2) inputs, $(3) script, $(4) commands after the script
+define pnr_stage
+	@mkdir -p $(PNR_DIR)
+	@for input in $(2); do test -f $$input || { echo "$(1): $$input is missing"; exit 1; }; done
+	@key=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(PNR_DIR)/$(1).odb ] && [ "$$key" = "$$(cat $(PNR_DIR)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(PNR_DIR)/$(1).key; \
+	  echo "$(1): running, log in $(PNR_DIR)/$(1).log"; \
+	  $(PNR_ENV) $(PNR_RUN) $(3) > $(PNR_DIR)/$(1).log 2>&1 || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
+	  $(4) \
+	  echo $$key > $(PNR_DIR)/$(1).key; \
+	fi
+endef
+
+.PHONY: floorplan place
+floorplan:
+	$(call pnr_stage,2_floorplan,$(FLOORPLAN_INPUTS),flow/floorplan.tcl,)
+
+# The picture comes from the DEF, because the router's own database is not
+# readable by the open tools.
+place: floorplan
+	$(call pnr_stage,3_place,$(PLACE_INPUTS),flow/place.tcl,\
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/3_place.def IMAGE_FILE=$(abspath $(PNR_DIR))/place.png \
+	    $(IMAGE_TOOL) -no_splash -exit flow/image.tcl > $(PNR_DIR)/image.log 2>&1 || exit 1; \
+	  test -s $(PNR_DIR)/place.png || exit 1;)
+
+# CHECKS
+.PHONY: check-no-256x256 check-floorplan check-vt check-scripts-selftest
+check-no-256x256:
+	$(PYTHON) scripts/check_no_256x256.py $(PNR_NETLIST) $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.odb
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --first $(PNR_DIR)/3_1_global.def --placed $(PNR_DIR)/3_place.def --flow flow
+
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(PNR_DIR)/3_place.def
+
+# Each check must fail on its bad input, with the message that names the fault.
+CHECK_CASES = tests/cases/checks
+check-scripts-selftest:
+	@$(PYTHON) scripts/check_no_256x256.py $(CHECK_CASES)/withdrawn_macro.def > $(PNR_DIR)-selftest.log 2>&1; \
+	  test $$? -eq 1 && grep -q "instances of fakeram7_256x256" $(PNR_DIR)-selftest.log \
+	  || { echo "check_no_256x256 passed a withdrawn macro"; exit 1; }
+	@$(PYTHON) scripts/check_vt.py $(CHECK_CASES)/slvt_heavy.def > $(PNR_DIR)-selftest.log 2>&1; \
+	  test $$? -eq 1 && grep -q "SLVT is 66.7% of instances" $(PNR_DIR)-selftest.log \
+	  || { echo "check_vt passed two SLVT cells in three"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py --first $(CHECK_CASES)/square_outline.def \
+	  --placed $(CHECK_CASES)/square_outline.def --flow $(CHECK_CASES)/flow_m9 > $(PNR_DIR)-selftest.log 2>&1; \
+	  test $$? -eq 1 && grep -q "is 1.000:1, not 1.6:1" $(PNR_DIR)-selftest.log \
+	  && grep -q "signal routing layers M2-M9" $(PNR_DIR)-selftest.log \
+	  || { echo "check_floorplan passed a square outline or signals on M9"; exit 1; }
+	@echo "check scripts fail on their bad inputs"

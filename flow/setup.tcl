@@ -1,0 +1,101 @@
+# KIT AND DESIGN
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set lib_dir $platform_dir/lib/NLDM
+set netlist $::env(NETLIST)
+set sdc_file $::env(SDC)
+set top eqs_top
+set corners [expr {[info exists ::env(PNR_CORNERS)] ? $::env(PNR_CORNERS) : "ss"}]
+set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+
+# MACRO LIST
+# The kit ships fakeram7_256x256 beside the macros that we use. That shape was
+# withdrawn by the memory release, so it is taken off the list here and its LEF
+# and Liberty are never read; a netlist that still names it fails to link.
+set kit_macros {}
+foreach lef [glob $platform_dir/lef/fakeram*.lef] {
+  lappend kit_macros [file rootname [file tail $lef]]
+}
+set kit_macros [lsearch -all -inline -not -exact $kit_macros fakeram7_256x256]
+set design_macros {fakeram_256x128 fakeram7_256x32}
+foreach macro $design_macros {
+  if {[lsearch -exact $kit_macros $macro] < 0} {
+    error "macro $macro is not in the kit's macro list"
+  }
+}
+puts "macros read: $design_macros (fakeram7_256x256 withdrawn, not read)"
+
+# LIBERTY BY CORNER
+# LVT first, since the first library read names the flip-flops, then SLVT.
+# The SRAM views are typical only and are read at every corner.
+foreach corner {ss ff} {
+  set corner_files($corner) {}
+  set tag [string toupper $corner]
+  foreach vt {LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend corner_files($corner) $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+    }
+    lappend corner_files($corner) $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+}
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $corner_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $design_macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+} else {
+  foreach lib $corner_files($corners) {
+    read_liberty $lib
+  }
+  foreach macro $design_macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# LAYOUT VIEWS
+# A later stage starts from the database of the stage before it.
+if {[info exists ::env(PNR_DB)]} {
+  read_db $::env(PNR_DB)
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro $design_macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_verilog $netlist
+  link_design $top
+}
+
+# CONSTRAINTS
+# A name in the constraints that matches nothing, or an exception with an
+# empty list, stops the flow: such a line would silently time less.
+with_output_to_variable sdc_messages { read_sdc $sdc_file }
+puts -nonewline $sdc_messages
+if {[regexp -line {^.*(not found|does nothing).*$} $sdc_messages unmatched]} {
+  error "constraint matches nothing: $unmatched"
+}
+
+# PARASITICS
+# The kit gives M8 and M9 no resistance, which stops the drop analysis of a grid
+# that reaches them. The values are those of the extraction rules.
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+
+# ROUTING LAYERS
+# Signals stay on M7 and below, so M8 and M9 carry only the grid. The floorplan
+# sets these once its tracks exist.
+set signal_layers M2-M7
+set clock_layers M4-M7
+if {[info exists ::env(PNR_DB)]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# CELL CHOICE
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
