@@ -431,8 +431,9 @@ Ordering where requests meet
      - never in one cycle: the writer allocates outside the bank read at that
        edge, with no effect at the ports
    * - APB write during traffic
-     - takes effect from the cycle after the core performs it; a packet
-       already granted is not affected
+     - takes effect within two cycles after the core performs it, long
+       before the transfer completes at the APB; a packet already granted is
+       not affected
    * - credit return in a grant cycle
      - the grant is judged on the count before the return; both are applied
    * - two queues of one VL in one cycle

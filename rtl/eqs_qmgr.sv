@@ -88,7 +88,7 @@ module eqs_qmgr #(
   logic           read_busy;                // a link read was issued in the previous cycle
   logic [N-1:0]   read_owner;
   logic [1:0]     read_slot_q;
-  logic [1:0]     read_bank_q;
+  logic [9:0]     read_addr_q;
   logic           hit_valid;
   logic [EW-1:0]  hit_word;
   logic [EW-1:0]  macro_word;
@@ -97,7 +97,7 @@ module eqs_qmgr #(
   logic [1:0]     arrival_slot;
   logic [EW-1:0]  arrival_word;
 
-  assign macro_word = hit_valid ? hit_word : link_rdata[32*read_bank_q +: EW];
+  assign macro_word = hit_valid ? hit_word : link_rdata[32*read_addr_q[9:8] +: EW];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -312,7 +312,7 @@ module eqs_qmgr #(
   end
 
   always_ff @(posedge clk) begin
-    read_bank_q <= read_bank;
+    read_addr_q <= read_addr;
     read_slot_q <= read_slot;
   end
 
@@ -417,13 +417,17 @@ module eqs_qmgr #(
     assign lwb_full_next[b] = valid_next[LWB_STALL-1];
 
     // READ HIT
-    // Rows are unique, so at most one entry matches.
+    // The buffer is compared in the cycle after the read, off the macro
+    // output. A bank never drains in its read cycle, and a write to it in
+    // that cycle joins the buffer, so the buffer then holds the newest word
+    // of every row it held at the read. Rows are unique, so at most one
+    // entry matches.
     always_comb begin
       lwb_hit[b] = 1'b0;
       lwb_hit_word[b] = '0;
       for (int i = 0; i < LWB_DEPTH; i++) begin
-        lwb_hit[b] = lwb_hit[b] | (lwb_valid[b][i] && (lwb_row[b][i] == read_addr[7:0]));
-        lwb_hit_word[b] = lwb_hit_word[b] | ((lwb_valid[b][i] && (lwb_row[b][i] == read_addr[7:0])) ? lwb_word[b][i] : '0);
+        lwb_hit[b] = lwb_hit[b] | (lwb_valid[b][i] && (lwb_row[b][i] == read_addr_q[7:0]));
+        lwb_hit_word[b] = lwb_hit_word[b] | ((lwb_valid[b][i] && (lwb_row[b][i] == read_addr_q[7:0])) ? lwb_word[b][i] : '0);
       end
     end
 
@@ -432,18 +436,13 @@ module eqs_qmgr #(
     a_lwb_single : assert property (@(posedge clk) disable iff (rst) !(read_here && (drain || direct_write)));
   end
 
-  logic same_write;
-
-  assign same_write = write_valid && (write_addr == read_addr);
+  assign hit_valid = read_busy && lwb_hit[read_addr_q[9:8]];
+  assign hit_word = lwb_hit_word[read_addr_q[9:8]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit_valid <= 1'b0;
-      hit_word <= '0;
       lwb_stall <= 1'b0;
     end else begin
-      hit_valid <= need && (same_write || lwb_hit[read_bank]);
-      hit_word <= same_write ? write_word : lwb_hit_word[read_bank];
       lwb_stall <= |lwb_full_next;
     end
   end

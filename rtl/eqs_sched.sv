@@ -135,6 +135,9 @@ module eqs_sched #(
   // STATE
   logic [N-1:0]         paused;
   logic [9:0]           margin [N];          // credits of the head's VL minus its cells, before the last charge
+  logic [9:0]           margin_keep [N];     // margin if the queue did not pop in the previous cycle
+  logic [9:0]           margin_pop [N];      // margin if it did
+  logic [N-1:0]         popped;
   logic [N-1:0]         credit_blocked;
   logic [N-1:0]         owns;
   logic [VLS-1:0]       claim_valid;
@@ -449,12 +452,10 @@ module eqs_sched #(
     logic [8:0] keep_near;
     logic [9:0] pop_margin;
     logic [9:0] keep_margin;
-    logic       pop;
 
     assign keep_vl = next_keep_vl[4*q +: 4];
     assign pop_vl = next_pop_vl[4*q +: 4];
     assign keep_near = credit_near[keep_vl];
-    assign pop = grant_onehot[q] || lock_onehot[q];
     assign keep_margin = 10'(keep_near) - 10'(cells_of(next_keep_length[14*q +: 14]));
 
     always_comb begin
@@ -467,12 +468,26 @@ module eqs_sched #(
       end
     end
 
+    // Both margins are registered and the pop of this cycle picks one in
+    // the next, so neither subtraction sits behind the grant.
     always_ff @(posedge clk) begin
       if (rst) begin
-        margin[q] <= 10'h200;
+        margin_keep[q] <= 10'h200;
+        margin_pop[q] <= 10'h200;
       end else begin
-        margin[q] <= pop ? pop_margin : keep_margin;
+        margin_keep[q] <= keep_margin;
+        margin_pop[q] <= pop_margin;
       end
+    end
+
+    assign margin[q] = popped[q] ? margin_pop[q] : margin_keep[q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      popped <= '0;
+    end else begin
+      popped <= grant_onehot | lock_onehot;
     end
   end
 

@@ -61,7 +61,9 @@ module eqs_writer #(
     MODE_PAD
   } mode_t;
 
-  // Index of the lowest set bit of 4 bits
+  localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
+
+  // Index of the lowest set bit of 4, 16 and 256 bits
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] lowest4(input logic [3:0] x);
     logic [1:0] index;
@@ -71,33 +73,26 @@ module eqs_writer #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Lowest set bit of 256, kept in place
-  function automatic logic [255:0] lowest_bit256(input logic [255:0] x);
-    logic [15:0]  group_any;
-    logic [15:0]  group_clear;
-    logic [255:0] result;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = |x[16*g +: 16];
+  function automatic logic [3:0] lowest16(input logic [15:0] x);
+    logic [3:0] group_any;
+    logic [1:0] group_index;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |x[4*g +: 4];
     end
-    for (int g = 0; g < 16; g++) begin
-      group_clear[g] = ~|(group_any & ((16'd1 << g) - 16'd1));
-    end
-    for (int g = 0; g < 16; g++) begin
-      for (int i = 0; i < 16; i++) begin
-        result[16*g + i] = x[16*g + i] & group_clear[g] & ~|(x[16*g +: 16] & ((16'd1 << i) - 16'd1));
-      end
-    end
-    return result;
+    group_index = lowest4(group_any);
+    return {group_index, lowest4(x[4*group_index +: 4])};
   endfunction
 
-  // Index of a one-hot 256-bit vector
-  function automatic logic [7:0] index256(input logic [255:0] onehot);
-    logic [7:0] index;
-    index = '0;
-    for (int i = 0; i < 256; i++) begin
-      index = index | (onehot[i] ? 8'(i) : 8'd0);
+  function automatic logic [7:0] lowest256(input logic [255:0] x);
+    logic [15:0] group_any;
+    logic [3:0]  group_index;
+    logic [3:0]  inner_index [16];
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |x[16*g +: 16];
+      inner_index[g] = lowest16(x[16*g +: 16]);
     end
-    return index;
+    group_index = lowest16(group_any);
+    return {group_index, inner_index[group_index]};
   endfunction
 
   // STAGE I, INPUT REGISTER
@@ -139,8 +134,7 @@ module eqs_writer #(
   logic [5:0]  map_queue;
   logic [3:0]  map_vl;
   logic        map_queue_ok;
-  logic [63:0] map_en_table;
-  logic [191:0] prio_table;           // padded to 64 classes
+  logic [QUEUE_BITS-1:0] map_index;
   logic        map_en;
   logic [2:0]  map_prio;
   logic        map_length_bad;
@@ -160,13 +154,11 @@ module eqs_writer #(
     .vl             (map_vl)
   );
 
-  // A class without a queue is treated as a disabled queue. The tables are
-  // padded to 64 classes, so the lookups need no range check in front.
+  // A class without a queue is treated as a disabled queue.
   assign map_queue_ok = map_queue < 6'(NUM_QUEUES);
-  assign map_en_table = 64'(cfg_en);
-  assign prio_table = 192'(cfg_prio);
-  assign map_en = map_queue_ok && map_en_table[map_queue];
-  assign map_prio = prio_table[3*map_queue +: 3];
+  assign map_index = map_queue_ok ? map_queue[QUEUE_BITS-1:0] : '0;
+  assign map_en = map_queue_ok && cfg_en[map_index];
+  assign map_prio = cfg_prio[3*map_index +: 3];
   assign map_length_bad = (i_length == 14'd0) || (i_length > MAX_LENGTH);
   assign map_cells = i_length[13:6] + {7'd0, |i_length[5:0]};
 
@@ -291,7 +283,7 @@ module eqs_writer #(
   logic [3:0]  packet_vl;
   logic [13:0] packet_length;
   logic [10:0] occupancy [PRIOS];
-  logic [11:0] main_need [PRIOS];
+  logic [11:0] room [PRIOS];           // signed, limit less occupancy
   logic [PRIOS-1:0] prio_over;
   logic        over_limit;
   logic        discard;
@@ -307,11 +299,12 @@ module eqs_writer #(
   logic        remain_last;
   logic        main_last;
 
-  // The limit check runs for every priority at once and the main cell's
-  // priority picks the result, so no multiplexer sits in front of the adders.
-  for (genvar p = 0; p < PRIOS; p++) begin : g_need
-    assign main_need[p] = {1'b0, occupancy[p]} + {4'd0, main_info.cells};
-    assign prio_over[p] = main_need[p] > {1'b0, cfg_prio_limit[11*p +: 11]};
+  // The room left under each limit is kept in a register, so the check is
+  // one compare against the main cell's count. The room is formed from the
+  // limit of the cycle before, so a new PRIO_LIMIT applies one cycle after the
+  // core writes it, many cycles before the APB transfer completes.
+  for (genvar p = 0; p < PRIOS; p++) begin : g_room
+    assign prio_over[p] = room[p][11] || ((room[p][10:8] == 3'd0) && (room[p][7:0] < main_info.cells));
   end
 
   assign over_limit = prio_over[main_info.prio];
@@ -364,7 +357,10 @@ module eqs_writer #(
       end
       default: begin
         if (main_valid && main_info.sop) begin
+          // The count is loaded for a discarded packet too, where it is never
+          // read, which keeps the limit check off this register.
           act_pop = 1'b1;
+          remain_next = main_info.cells - 8'd1;
           if (discard) begin
             act_drop = 1'b1;
             mode_next = main_info.eop ? MODE_IDLE : MODE_DROP;
@@ -373,7 +369,6 @@ module eqs_writer #(
             act_new = 1'b1;
             write_sop = 1'b1;
             write_eop = main_last;
-            remain_next = main_info.cells - 8'd1;
             if (main_last) begin
               act_mismatch = !main_info.eop;
               mode_next = main_info.eop ? MODE_IDLE : MODE_DROP;
@@ -479,7 +474,9 @@ module eqs_writer #(
   // never waits for the 256-bit search.
   logic             free_q_valid;
   logic [9:0]       free_q_addr;
-  logic [5:0]       free_q_queue;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]       free_q_queue;       // upper bits are 0 below 64 queues
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0]     free_map [BANKS];
   logic [255:0]     free_row_select;
   logic [10:0]      free_count;
@@ -506,20 +503,21 @@ module eqs_writer #(
   for (genvar b = 0; b < BANKS; b++) begin : g_free
     logic         any_free;
     logic [7:0]   lowest;
-    logic [255:0] lowest_bit;
     logic         consumed;
     logic         refill;
     logic         set_free;
     logic [255:0] take_select;
 
     assign any_free = |free_map[b];
-    assign lowest_bit = lowest_bit256(free_map[b]);
-    assign lowest = index256(lowest_bit);
+    assign lowest = lowest256(free_map[b]);
     assign consumed = alloc_fire && (alloc_bank == 2'(b));
     assign refill = consumed || !cand_valid[b];
     assign set_free = free_q_valid && (free_q_addr[9:8] == 2'(b));
 
-    assign take_select = refill ? lowest_bit : 256'd0;
+    always_comb begin
+      take_select = '0;
+      take_select[lowest] = refill && any_free;
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -568,36 +566,50 @@ module eqs_writer #(
       release_prio <= 3'd0;
     end else begin
       release_valid <= free_q_valid;
-      release_prio <= prio_table[3*free_q_queue +: 3];
+      release_prio <= cfg_prio[3*free_q_queue[QUEUE_BITS-1:0] +: 3];
     end
   end
 
   // Both outcomes of an add are formed from registers, and the late add only
   // selects between them.
   for (genvar p = 0; p < PRIOS; p++) begin : g_prio
+    logic [11:0] limit;
     logic        add;
     logic        sub;
     logic [10:0] keep_value;
-    logic [11:0] add_sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] add_sum;                // bit 11 is 0 whenever add is set
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [10:0] add_value;
+    logic [11:0] keep_room;
+    logic [11:0] add_room;
     logic [11:0] stop_level;
 
+    assign limit = {1'b0, cfg_prio_limit[11*p +: 11]};
     assign add = go && act_new && (main_info.prio == 3'(p));
     assign sub = release_valid && (release_prio == 3'(p)) && (occupancy[p] != 11'd0);
+    // An add passed the room check, so it never carries the occupancy past
+    // the limit, and no saturation is needed.
     assign keep_value = occupancy[p] - (sub ? 11'd1 : 11'd0);
-    assign add_sum = main_need[p] - (sub ? 12'd1 : 12'd0);
-    assign add_value = (add_sum > {1'b0, BUFFER_CELLS}) ? BUFFER_CELLS : add_sum[10:0];
+    assign add_sum = {1'b0, occupancy[p]} + {4'd0, main_info.cells} - (sub ? 12'd1 : 12'd0);
+    assign add_value = add_sum[10:0];
+    assign keep_room = limit - {1'b0, keep_value};
+    assign add_room = limit - {1'b0, occupancy[p]} - {4'd0, main_info.cells} + (sub ? 12'd1 : 12'd0);
     assign stop_level = {1'b0, occupancy[p]} + {4'd0, MAX_PACKET_CELLS};
 
     always_ff @(posedge clk) begin
       if (rst) begin
         occupancy[p] <= 11'd0;
+        room[p] <= limit;
         in_stop[p] <= 1'b0;
       end else begin
         occupancy[p] <= add ? add_value : keep_value;
-        in_stop[p] <= stop_level > {1'b0, cfg_prio_limit[11*p +: 11]};
+        room[p] <= add ? add_room : keep_room;
+        in_stop[p] <= stop_level > limit;
       end
     end
+
+    a_add_in_limit : assert property (@(posedge clk) disable iff (rst) !(add && (add_sum > {1'b0, BUFFER_CELLS})));
   end
 
   // DROP AND MISMATCH COUNTS

@@ -1,0 +1,545 @@
+Ooty-EQS plan
+=============
+
+Ooty-EQS is implemented flat on ASAP7 at 900 MHz as one level, ``eqs``, with
+the top module ``eqs_top``. What the ports and registers do is given in
+doc/interface.rst. This note gives the units, pipelines, memories, clocks,
+floorplan and budgets that build it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+     - job
+   * - class mapper
+     - ``eqs_mapper``
+     - ``u_mapper``
+     - PCP, DSCP and SL tables looked up for the sop cell
+   * - writer
+     - ``eqs_writer``
+     - ``u_writer``
+     - ingress register, skid buffer, length repair and discard, free bitmaps,
+       bank choice, buffer write, enqueue request, priority occupancy
+   * - queue manager
+     - ``eqs_qmgr``
+     - ``u_qmgr``
+     - per-queue head lookahead, tail, cell and packet counts, link writes,
+       link write buffer, link chase
+   * - shapers
+     - ``eqs_shaper``
+     - ``u_shaper``
+     - one token bucket per queue
+   * - scheduler
+     - ``eqs_sched``
+     - ``u_sched``
+     - eligibility, VL claims, strict priority, ETS and DWRR, packet lock,
+       credit counters
+   * - reader
+     - ``eqs_reader``
+     - ``u_reader``
+     - data read issue, egress pipeline and output registers, credit and pause
+       input registers, cell free
+   * - buffer
+     - ``eqs_buffer``
+     - ``u_buffer``
+     - 16 data macros and 4 link macros with their slice channel registers
+   * - pass-through
+     - ``eqs_thru_stage``
+     - ``u_thru_lo``, ``u_thru_hi``
+     - one 576-bit register stage each
+   * - configuration
+     - ``eqs_apb``, ``eqs_regs``
+     - ``u_apb``, ``u_regs``
+     - APB4 slave in the ``pclk`` domain, four-phase handshake into the core,
+       core-side registers and status
+   * - wrappers
+     - ``eqs_sram_256x128``, ``eqs_sram_256x32``, ``eqs_clock_gate``,
+       ``eqs_sync``, ``eqs_reset_sync``
+     - 
+     - the only modules that name kit cells or macros
+
+The link chase sits in the queue manager, next to the lookahead that it
+refills, and not in the reader as the architecture notes first placed it. The
+queue manager, shapers and scheduler form the hub.
+
+Buffer and memories
+-------------------
+
+The buffer holds 1,024 cells of 512 bits in four banks of 256. A cell address
+is ``{bank[1:0], row[7:0]}``. Bank ``b`` is four ``fakeram_256x128``, one for
+each 128-bit slice, with shared address, chip enable and write enable, and one
+``fakeram7_256x32`` for links. The macros sit in ``eqs_buffer`` under generate
+blocks named ``g_bank[b].g_slice[s].u_data.u_macro`` and
+``g_bank[b].u_link.u_macro``, so floorplan scripts find them by those names.
+
+A link word at cell ``X`` holds the address of the next cell of ``X``'s queue
+(bits 9:0) and that cell's metadata (bits 29:10): ``sop``, ``eop``, the
+packet's VL (4 bits) and the packet length (14 bits). Bits 31:30 are 0. The VL
+replaces the architecture's valid-byte count, which follows from the length.
+
+Every macro is single ported. A bank's data macros are read or written in a
+cycle, never both, because the writer never allocates into the bank read at
+the same capture edge.
+
+Hub
+---
+
+Everything that the grant loop reads is in flip-flops:
+
+- per queue, a lookahead ring of four cells (address and metadata), the
+  length and VL of the head packet, the tail address, the count of cells
+  beyond the ring and the complete packet count;
+- per queue, the token count, the deficit and the configuration;
+- per group, the deficit, and per level and group the round-robin pointers;
+- per VL, the credit count and the claim;
+- the registered pause mask.
+
+The lookahead lets a queue that was granted in cycle ``t`` be granted again in
+cycle ``t + 1`` with its next packet, so single-cell packets of one strict
+queue leave at line rate (review row DR-12). A grant or a locked cell pops the
+head slot of the ring at the end of its cycle, which only moves the head
+pointer and the valid bits. A slot is reserved when a link read issues for it,
+or when a cell is enqueued straight into it because the queue has no cells
+beyond the ring. The queue's count of cells is the reserved slots plus the
+cells beyond.
+
+A refill read issues in the cycle after a pop and reads the link of the
+newest reserved cell. The read word is registered before it is written into
+its slot, so it reaches the ring two cycles after the read. With three slots
+that delay broke DR-12, and the fourth slot covers it. Link reads of one queue
+in consecutive cycles chase the chain: the link RAM output drives the link RAM
+address pins again through the write buffer's hit mux, so the macro's own
+input register is the loop register. The four link macros therefore sit
+together at the centre of the hub.
+
+The head packet's length and VL, which the scheduler reads, are kept in a
+small per-queue register beside the ring. The scheduler's credit margins of
+each queue are registered for both outcomes of the pop, and a registered pop
+bit picks one in the next cycle, so no subtraction sits behind the grant.
+
+An enqueue writes ``link[old tail]`` in the old tail's bank. When that bank's
+link macro is read in the same cycle, the write waits in the link write
+buffer, which drains into the next idle cycle of that macro. A link read takes
+the newest word of its row from the buffer on a hit, including a write made in
+the read cycle.
+
+Pipelines
+---------
+
+A register in front of a macro costs a cycle, because the macro captures
+address, enable and write data at the clock edge and drives read data about
+218 ps after it.
+
+Egress, from the cycle in which the grant register loads (cycle 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - G
+     - eligibility and arbitration; the grant register and the copy for
+       ``eg_grant_*`` load, and the granted queue's lookahead pops
+   * - 1
+     - H
+     - the hub's cell register holds the cell's address and metadata; the
+       refill link read issues
+   * - 2
+     - A
+     - slice channel address registers load
+   * - 3
+     - C
+     - the bank's four data macros capture the read address
+   * - 4
+     - D
+     - read data, 4:1 bank select in each slice channel, slice read register
+   * - 5
+     - E
+     - egress output register at the east edge
+   * - 6
+     - 
+     - cell on ``eg_*``
+
+Grant to first beat, seen at the ports from ``eg_grant_valid`` to ``eg_valid``
+with sop, is 5 cycles against the budget of 6.
+
+Ingress: I (input register at the west pins), M (class lookup, skid buffer of
+two cells, registered ``in_ready``), A (length repair and discard, bank choice
+and allocation, slice write registers, enqueue request), W (data macro write,
+enqueue into the hub, link write).
+
+Internal interfaces
+-------------------
+
+The core reset inside the block is ``rst``, active high and synchronous, from
+``eqs_reset_sync``; the APB domain has ``prst``. Vectors per queue are flat,
+queue ``q`` in bits ``[W*q +: W]``.
+
+Writer to hub (stage W):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``enq_valid``
+     - 1
+     - a cell is enqueued
+   * - ``enq_queue``
+     - 6
+     - its queue
+   * - ``enq_addr``
+     - 10
+     - its cell address
+   * - ``enq_meta``
+     - 20
+     - ``{length[13:0], vl[3:0], eop, sop}``, bit 0 ``sop``
+   * - ``lwb_stall``
+     - 1
+     - from the hub, registered: the writer takes no new cell at I
+
+Hub to reader (cell register, stage H):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cell_valid``
+     - 1
+     - a cell is to be read and sent
+   * - ``cell_addr``
+     - 10
+     - its address
+   * - ``cell_meta``
+     - 20
+     - as ``enq_meta``, with ``eop`` set on the packet's last cell
+   * - ``cell_queue``
+     - 6
+     - its queue
+
+The reader frees a cell to the writer (``free_valid``, ``free_addr``,
+``free_queue``) after its data read. The hub's link read of that cell comes
+earlier, so a freed cell's link word is never read again. The reader tells the
+writer the bank that the data macros read at each capture edge one cycle
+ahead.
+
+Reader to hub: ``credit_valid``, ``credit_vl[3:0]``, ``credit_blocks[7:0]``
+(east-edge input register, gated by ``eg_credit_ready``) and
+``pause[7:0]`` (east-edge input register).
+
+Registers to units: per queue ``cfg_en``, ``cfg_strict``, ``cfg_level[2:0]``,
+``cfg_prio[2:0]``, ``cfg_shape_en``, ``cfg_quantum[15:0]``,
+``cfg_rate[15:0]``, ``cfg_burst[15:0]``; per group
+``cfg_group_quantum[15:0]``; per priority ``cfg_prio_limit[10:0]``; the tables
+``cfg_pcp_class[8 x 6]``, ``cfg_sl_vl[16 x 4]``, ``cfg_dscp_class[64 x 6]``.
+
+Units to registers: per queue ``st_cells[10:0]``, ``st_packets[10:0]``,
+``st_tokens[16:0]`` (whole bytes, signed), ``st_deficit[16:0]`` (signed); per
+VL ``st_credit[12:0]``; ``st_credit_overflow``, ``st_drop_count[31:0]``,
+``st_mismatch_count[31:0]``, ``st_free_cells[10:0]``.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk`` is the core clock at 1.111 ns, and ``pclk`` the APB clock at 10 ns,
+  asynchronous to it. In ``shift`` both run at 10 ns.
+- APB transfers cross by a four-phase request and acknowledge handshake. The
+  APB side holds address, data and direction while the request is high, and
+  the core side holds read data and error while the acknowledge is high. Both
+  levels cross through ``eqs_sync``. A reset on either side only drops that
+  side's level, so the other side finishes its phase and the handshake
+  recovers without a shared reset.
+- ``rst_n`` and ``presetn`` are synchronized in their own domains by
+  ``eqs_reset_sync`` and used as synchronous resets, because no ASAP7 scan
+  flip-flop has an asynchronous reset.
+- Clock gates (``eqs_clock_gate``, ICG with test enable) gate the wide pipeline
+  registers by their valid and the configuration registers by their write
+  enable. A gate in front of registers with a reset value is also enabled by
+  the reset (review row DR-5). The pass-through stages and the per-cycle hub
+  state are not gated.
+- Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+  ``test_mode`` are 1. Scan flip-flops are swapped in after the floorplan and
+  stitched by location after the first global placement into 16 chains, each
+  within one clock domain. The scan ports exist in the RTL, with ``scan_out``
+  tied low.
+
+Link write buffer
+-----------------
+
+Each link macro has its own write buffer of 8 entries (row and 30-bit word),
+kept oldest first. An enqueue's write of ``link[old tail]`` goes straight to
+the macro when the macro is idle and its buffer is empty. It joins the buffer
+when the same macro is read in that cycle, or when older writes still wait, so
+writes to one row reach the macro in order. The oldest entry drains in every
+cycle in which its macro is not read. A write to a row that is already waiting
+replaces that entry's word, so rows in a buffer are unique.
+
+A link read compares its row with the 8 entries of its bank in the cycle after
+the read, while the macro drives its word, and a hit replaces the macro word.
+Only the registered read address feeds the compare, so the hit select is the
+one multiplexer between the macro output and the next chase address. The
+buffer still holds the newest word of the row at that time, because a bank
+never drains in its read cycle and a write to it in that cycle joins the
+buffer.
+
+We size the buffer from the cases that fill it:
+
+- An entry is added only in a cycle in which one bank's link macro is both read
+  and written. There is at most one link read (the refill of the queue popped
+  in the previous cycle) and one link write (the enqueue) per cycle, so a
+  buffer grows by at most one entry per cycle.
+- Without back pressure the count has no useful bound. A 144-cell packet stored
+  in one bank keeps that macro read for 144 cycles, and every queue whose tail
+  lies in that bank can add an entry meanwhile, which is ``NUM_QUEUES`` entries
+  and a few more for cells allocated before the writer turns away from the
+  bank. The buffer therefore stalls ingress rather than holding that case.
+- ``lwb_stall`` is a register. It is 1 in the cycle after any buffer holds 4 or
+  more entries. The writer takes no new cell from then on, and the cells
+  already in I, M and A, with the one in W, are at most 4 further enqueues,
+  all of which may land in the same bank with no drain.
+- A stall threshold of 4 and 4 entries of slack give a depth of 8.
+
+The threshold keeps stalls out of normal traffic. With cells spread over the
+banks, an entry is added with a probability of about 1/16 per bank and cycle
+and drains with a probability of about 3/4 in each later cycle, so 4 entries
+are reached only while one bank is read for many cycles in a row. The worst
+placement, every cell in one bank, stalls ingress often but loses no write, and
+an assertion in the queue manager checks that no write arrives at a full
+buffer.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Ingress enters on the west edge, the
+buffer's four slice groups sit in two pairs with the pass-through corridor
+between them, the hub fills the corridor around the link macros, and egress
+leaves on the east edge. The flow derives every size below from the netlist
+when it runs, so the figures in this section are those of the first synthesis
+at ``NUM_QUEUES`` = 32 and move with it.
+
+Outline and core
+~~~~~~~~~~~~~~~~
+
+Starting utilization is counted as standard cells, with every register at the
+area of its scan flip-flop, taps and macros over the core area:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.52}
+
+``A_scan`` is the area that the scan swap adds (SDFHx1 is 1.350 um wide against
+1.080 um for DFFHQNx1, 0.073 um2 for each register). ``A_taps`` comes from a
+first pass that places the taps in a core sized without them. The die is the
+core plus a margin of 2.16 um on each side and is 1.6 times as wide as it is
+tall. The core height is rounded to 2.16 um, which is 8 rows and 45 M4 tracks,
+so the top macros' pins land on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - instances, registers (synthesis)
+     - 111,180, 16,856
+   * - cells with scan flip-flops
+     - 15,792.9 um2
+   * - taps
+     - 372.3 um2
+   * - macros
+     - 23,876.2 um2
+   * - core
+     - 352.944 x 218.160 um (76,998 um2)
+   * - die
+     - 357.264 x 222.480 um (1.606:1)
+   * - utilization at the first placement
+     - 52.00%
+
+The cell area is about twice the 7,700 um2 that the architecture estimated, so
+the core is larger than the 312 x 195 um planned there.
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+Each slice group is two columns of data macros, banks 0 and 1 on the core's
+bottom edge and banks 2 and 3 on its top edge. The macros have their pins on
+the left edge, so the left column is mirrored (MY) and both columns face the
+slice channel between them. A channel is 16.2 um wide: a 14 um row between two
+1 um keep-outs, with room for rounding to the site grid. Neighbouring groups
+stand back to back with no row between them. The bottom and top rows of macros
+leave a central band of 50.16 um across the core.
+
+The corridor between slices 1 and 2 holds the four link macros in a row at the
+centre of the core height, as two mirrored pairs whose pins face a 16.2 um
+channel each (banks 0 and 1, banks 2 and 3). That row is 65.84 um wide, which
+is the narrowest corridor. The corridor is made wider until the hub fits in it
+from 20% to 80% of the height, with at least one channel width left for the
+east band and two for the west band. Whatever width remains goes two thirds
+west, where the ingress registers, mapper, writer and APB sit, and one third
+east, for the egress and ``fc_*`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, west to east
+     - width
+   * - west band
+     - 32.40 um
+   * - slices 0 and 1
+     - 2 x 49.64 um
+   * - corridor
+     - 105.79 um
+   * - slices 2 and 3
+     - 2 x 49.64 um
+   * - east band
+     - 16.04 um
+
+Every macro has a 1 um keep-out in which rows are cut. Row pieces under 14 um
+are dropped rather than blocked, because the tap placer leaves them without
+taps. Taps stand every 25 um along each row and at both ends of each piece.
+
+Hub
+~~~
+
+Synthesis names only registers by their module. The flow therefore takes as
+the hub the registers of ``u_qmgr``, ``u_sched`` and ``u_shaper`` and every gate
+whose outputs reach only those registers or the link macros' inputs. Gates that
+also feed other units stay free. The hub region holds these cells and is an
+inclusive region, so other cells may also use its rows.
+
+The region is sized for a cell density of 0.7 around the link macros and the
+two fences. At the first synthesis the hub is 83,950 cells and 10,872 um2,
+about three times the size assumed in the design review (row DR-9). A corridor
+that held it from 20% to 80% of the height would be 139 um wide and leave the
+east band no rows, so the corridor stops at 105.79 um and the region grows
+taller instead. It runs from y = 25.1 to 197.4 um, 10% to 90% of the core
+height, and stays out of the central band, which carries the read data from
+the slice channels to the east band. Its density is 0.70. Fewer queues or a
+smaller scheduler would bring it back to 20% to 80%.
+
+Pass-through
+~~~~~~~~~~~~
+
+``u_thru_lo`` and ``u_thru_hi`` are fenced in bands across the corridor, one
+keep-out in from its sides, centred at one and two thirds of the core height.
+Each band is sized for its 576 registers at a density of 0.5, which gives
+103.8 x 4.05 um at the first synthesis.
+
+``thru_in[i]`` is on the south edge and ``thru_out[i]`` on the north edge at the
+same x, so stacked copies of the block abut. The pins use every second M5 track
+(0.096 um) and skip the tracks within one pitch of the grid's M5 straps. The
+576 pins take the middle of the corridor, x = 155.0 to 219.5 um, at a mean
+pitch of 0.112 um.
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``in_*``, ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``,
+       ``scan_*``, ``test_mode``
+     - M4, M6
+   * - east
+     - ``eg_*``, ``fc_*``
+     - M4, M6
+   * - south
+     - ``thru_in``
+     - M5
+   * - north
+     - ``thru_out``
+     - M5
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+the power grid.
+
+Power grid
+~~~~~~~~~~
+
+The grid runs up to M9, where its straps are the block's supply pins. The M4
+supply bars of each macro are joined by M5 straps over the macro to the core
+grid's M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch of a VDD and VSS pair
+   * - M1, M2
+     - 0.018 um rails
+     - one row
+   * - M5
+     - 0.12 um
+     - 5.4 um (2.16 um over macros)
+   * - M6
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - 0.288 um
+     - 5.4 um
+   * - M8, M9
+     - 1.6 um
+     - 5.4 um
+
+Vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and from M8 to M9 a cut
+pitch of 0.114 um, because the default arrays break the spacing rules. The kit
+gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm per
+square from the extraction rules.
+
+We checked the grid with a static drop analysis of the first placement at the
+slow corner, fed at every M9 strap. Power was 200 mW (51 mW of it in the
+macros), with an input activity of 0.2 and ideal clocks, so it leaves out the
+clock tree and is an estimate until the routed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid above M6
+     - VDD drop
+     - VSS drop
+   * - M7 0.544 um at 10.8 um, M8 and M9 at 10.8 um
+     - 2.32%
+     - 2.36%
+   * - M8 and M9 at 5.4 um
+     - 2.12%
+     - 2.02%
+   * - M7 0.544 um at 5.4 um
+     - 1.79%
+     - 1.76%
+   * - M7 0.288 um at 5.4 um, M8 and M9 at 5.4 um (used)
+     - 1.75%
+     - 1.89%
+
+The first grid left too little margin for the clock tree against the 2.5%
+limit. Denser M7 straps help most, because they add M6 to M7 vias near every
+cell. Narrow M7 straps at the shorter pitch take about half the M7 tracks that
+wide ones would, and M8 and M9 carry no signals.
+
+Scan
+~~~~
+
+Every register is swapped to its scan twin right after the floorplan
+(DFFHQNx1 to x3 to SDFHx1 to x3). SDFH has only a QN output, so each chain
+inverts between its flip-flops. After the first global placement the chains are
+stitched by location: the registers of each clock are ordered along a Hilbert
+curve over the die and cut into pieces of equal length. Chains 0 to 14 hold the
+``clk`` registers and chain 15 the ``pclk`` registers, and each runs from
+``scan_in[i]`` to ``scan_out[i]``, which a buffer drives from the last
+flip-flop. No chain ends on the first stage of a synchronizer, that is on a
+register whose D comes from ``rst_n``, ``presetn`` or a register of the other
+clock. At the first synthesis the ``clk`` chains hold 1,118 or 1,119
+flip-flops and the ``pclk`` chain 72.
