@@ -93,13 +93,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # SCAN PORTS
 # scan_en is held at 0, so the scan ports carry no function here. They are still timed, so that
 # the first flip-flop of each chain and each scan output stay constrained: the core chains 0 to
-# 14 with no outside delay, since a 3 ns shift budget would not fit a core period, and chain 15,
+# 14 with 100 ps outside, since a 3 ns shift budget would not fit a core period, and chain 15,
 # which holds the APB domain's flip-flops, with the shift budget on pclk.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max 0 $core_scan_inputs
+set_input_delay {*}$core -max 100 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 0 $core_scan_outputs
+set_output_delay {*}$core -max 100 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$apb -max 3000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]

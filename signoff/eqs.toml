@@ -65,3 +65,12 @@ reason = "held while the acknowledge level is high; read only after the synchron
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "protection attributes carry no meaning for this slave; every access is allowed"
+
+# Scan ports have no function in func, where scan_en is held at 0. They still
+# carry a small budget, so the first flip-flop of each chain and each scan
+# output stay timed in that mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
