@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the SS corner in
+``func`` with ideal clocks and estimated wires unless the stage says routed.
+Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS ps
+     - TNS ns
+     - hold ps
+     - overflow
+     - DRC
+     - cell area um2
+     - record
+   * - R01
+     - synthesis, 32 queues
+     - -126.7
+     - -79.5
+     - 
+     - 
+     - 
+     - 14,564
+     - r01_first_synthesis.rst
+   * - R02
+     - synthesis, 24 queues
+     - -182.1
+     - -143.5
+     - 
+     - 
+     - 
+     - 11,326
+     - r01_first_synthesis.rst
+   * - R03
+     - placement, 24 queues
+     - -219.3
+     - -76.2
+     - not run
+     - not run
+     - not run
+     - 12,406
+     - r03_first_placement.rst
+   * - R04
+     - placement with setup repair, 24 queues
+     - +69.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,277
+     - r04_placement_closed.rst
