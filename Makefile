@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
 include flow/eqcheck.mk
+include flow/checks.mk
 
 SIGNOFF_CONFIG := signoff/eqs.toml
 

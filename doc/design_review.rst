@@ -6,7 +6,8 @@ through it: ordinary traffic, limits, errors, resets and mode changes, and the
 timing, area and power budgets. Each fault that could be shown is a row below,
 with its failing case, its severity, the fix in the plan or the reason for
 none, and the test or run that covers it. Rows DR-11 to DR-16 come from a
-second reading of the plan against the requirements.
+second reading of the plan against the requirements, and DR-17 from the
+four-state reset simulation.
 
 Test names refer to the testbench's runs (``+test=NAME``) and to the models of
 the queue manager (doc/qmgr_model.rst).
@@ -164,3 +165,16 @@ the queue manager (doc/qmgr_model.rst).
      - The queue is selected from the class alone, one queue per class, so a
        bucket covers a whole class.
      - Bench run checking that each class lands in its own queue.
+   * - DR-17
+     - medium
+     - Both resets fall together at power-up, each at its minimum length. The
+       core leaves reset about 9 ns later, while the APB side takes its reset
+       only at its second ``pclk`` edge, up to 20 ns later. The core samples
+       the APB request level, still at its power-up value, and performs a
+       write with a random address and data.
+     - When both resets are applied, ``rst_n`` stays low until 4 ``pclk``
+       cycles after ``presetn`` falls. A core reset alone keeps its minimum of
+       8 ``clk`` cycles, because the APB side's levels are then valid.
+     - Four-state reset simulation (``make fourstate``), which fails with the
+       core reset at 8 to 20 ``clk`` cycles and passes at the stated length.
+

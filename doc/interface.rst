@@ -459,7 +459,8 @@ domain by two flip-flops and used as a synchronous reset.
      - clears
      - ports during it
    * - ``rst_n``
-     - 8 cycles of ``clk``
+     - 8 cycles of ``clk`` alone; with ``presetn``, until 4 cycles of
+       ``pclk`` after ``presetn`` falls
      - every core register: stored packets, queues, free lists, credits,
        deficits, tokens, claims, statistics and every configuration register
        (configuration lives in the core domain)
@@ -469,6 +470,11 @@ domain by two flip-flops and used as a synchronous reset.
      - 4 cycles of ``pclk``
      - the APB slave and its side of the handshake
      - ``apb_pready`` 0, ``apb_prdata`` 0, ``apb_pslverr`` 0
+
+When both resets are applied together, as at power-up, ``rst_n`` must stay
+low until the APB side has taken its reset. Until then the APB side's
+request level is unknown, and a core that left reset earlier could perform an
+access that no master made.
 
 Each reset works alone. A core reset alone leaves the APB slave running: an
 APB transfer that meets it waits, with ``apb_pready`` low, and is performed
