@@ -30,7 +30,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure; the last line counts the steps.
-CI_STEPS := bench synth place check-no-256x256 check-floorplan check-vt check-scripts-selftest eqcheck early
+CI_STEPS := bench fourstate synth place check-no-256x256 check-floorplan check-vt check-scripts-selftest scan-sim eqcheck early
 .PHONY: ci
 ci:
 	@passed=0; \

@@ -59,11 +59,12 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench` and `mutants`
-checks, synthesis, floorplan, power grid, scan and placement (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal
-placement or an unconnected supply), the project's own checks of the layout,
+checks, the four-state reset run, synthesis, floorplan, power grid, scan and
+placement (failing on an unconstrained endpoint, a constraint that matches
+nothing, an illegal placement or an unconnected supply), the project's own
+checks of the layout, a scan shift through every chain of the placed netlist,
 the equivalence check of the placed netlist against the RTL, and the sign-off
-command's early check on the placed DEF. Other targets: `make synth`,
+command's early check on the placed DEF. It takes about 17 minutes. Other targets: `make synth`,
 `make place`, `make eqcheck`, `make early`, and `make model` for the Murphi
 models of the queue manager (outside CI).
 
