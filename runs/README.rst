@@ -46,7 +46,7 @@ Each run has a record beside this file.
      - r03_first_placement.rst
    * - R04
      - placement with setup repair, 24 queues
-     - +69.7
+     - +44.7
      - 0
      - not run
      - not run

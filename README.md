@@ -17,13 +17,13 @@ corridor with its two register fences.
 
 ## Status
 
-The figures below come from the flow at commit `@FIGURES_COMMIT@`. The block is
+The figures below come from the flow at commit `04b2577` (run R04, made by CI's flow). The block is
 placed, not routed, and is **not signed off**.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, WNS >= 0 | WNS +69.7 ps, TNS 0 after placement, ideal clocks | R04 |
-| grant loop, link chase loop, SRAM read | one cycle each | +76.7, +301.6, +512.7 ps | R04 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, WNS >= 0 | WNS +44.7 ps, TNS 0 after placement, ideal clocks | R04 |
+| grant loop, link chase loop, SRAM read | one cycle each | +62.8, +310.9, +511.8 ps | R04 |
 | hold at SS and FF | >= 0 | not run (needs the clock tree) | |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
@@ -31,7 +31,7 @@ placed, not routed, and is **not signed off**.
 | `NUM_QUEUES` | 24 to 40 | 24 | R01, R02 |
 | starting utilization | 52% | 52.0% | R04 |
 | outline | about 1.6:1 | 345.0 x 216.0 um die, 1.597:1 | R04 |
-| SLVT share | at most 35% of instances | 17.4% | R04 |
+| SLVT share | at most 35% of instances | 17.3% | R04 |
 | macro area | 23,876.2 um2 | 23,876.2 um2 | R04 |
 | no 256x256 macro in netlist or layout | none | none | R04 |
 | signal layers | M1 to M7 | M2 to M7 set in the flow | R04 |
