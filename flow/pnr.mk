@@ -43,6 +43,17 @@ place: floorplan
 	    $(IMAGE_TOOL) -no_splash -exit flow/image.tcl > $(PNR_DIR)/image.log 2>&1 || exit 1; \
 	  test -s $(PNR_DIR)/place.png || exit 1;)
 
+# CLOCK TREE AND GLOBAL ROUTE
+CTS_INPUTS = $(PNR_DIR)/3_place.key $(PNR_SDC) flow/setup.tcl flow/cts.tcl
+GROUTE_INPUTS = $(PNR_DIR)/4_cts.key $(PNR_SDC) flow/setup.tcl flow/groute.tcl
+
+.PHONY: cts groute
+cts: place
+	$(call pnr_stage,4_cts,$(CTS_INPUTS),flow/cts.tcl,)
+
+groute: cts
+	$(call pnr_stage,5_1_grt,$(GROUTE_INPUTS),flow/groute.tcl,)
+
 # CHECKS
 .PHONY: check-no-256x256 check-floorplan check-vt check-scripts-selftest
 check-no-256x256:
@@ -69,3 +80,12 @@ check-scripts-selftest:
 	  && grep -q "signal routing layers M2-M9" $(PNR_DIR)-selftest.log \
 	  || { echo "check_floorplan passed a square outline or signals on M9"; exit 1; }
 	@echo "check scripts fail on their bad inputs"
+
+# RUN PICTURE
+# The placement picture of a run record, reduced to 800 pixels for the README
+# by ImageMagick (Debian package imagemagick).
+RUN_PICTURE ?= runs/r04_place.png
+.PHONY: picture
+picture: place
+	@command -v convert >/dev/null || { apt-get update && apt-get install -y imagemagick; }
+	convert $(PNR_DIR)/place.png -resize 800x $(RUN_PICTURE)

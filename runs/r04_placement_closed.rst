@@ -63,7 +63,8 @@ The core is 340.7 x 211.7 um and the die 345.0 x 216.0 um (1.597:1). The hub
 region runs from 14% to 88% of the core height across the 93.5 um corridor,
 straddling the two pass-through fences at y = 70.5 and 140.9 um. The
 placement picture is ``r04_place.png`` beside this record, drawn by
-``flow/image.tcl`` from the placed DEF and reduced for the README.
+``flow/image.tcl`` from the placed DEF and reduced for the README by
+``make picture``.
 
 Not checked in this run: hold, clock tree, routing and the static drop, which
 come with the first full pass. Slack is with ideal clocks and estimated wires.
