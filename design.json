@@ -63,7 +63,9 @@
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=tokens",
+      "+test=levels"
     ]
   },
   "spec": "doc/interface.rst",

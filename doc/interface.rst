@@ -356,7 +356,9 @@ follows.
 1. Strict queues (``QCFG.STRICT`` = 1) go first. The highest ``QCFG.LEVEL``
    wins. Among eligible queues of that level, the grant goes to the first
    eligible queue after the one last granted at that level, in rising queue id
-   order, wrapping round.
+   order, wrapping round. After ``QCFG`` moves a queue between levels or
+   groups, the order of the first grant at each level it left or joined is
+   free.
 2. Otherwise an ETS queue (``QCFG.STRICT`` = 0) is granted. ``QCFG.LEVEL`` is
    then its ETS group (0 to 7). Groups share by DWRR on ``GROUP_QUANTUM``, and
    queues within a group by DWRR on their ``QUANTUM``, as given below.

@@ -307,7 +307,10 @@ We size the buffer from the cases that fill it:
   more entries. The writer takes no new cell from then on, and the cells
   already in I, M and A, with the one in W, are at most 4 further enqueues,
   all of which may land in the same bank with no drain.
-- A stall threshold of 4 and 4 entries of slack give a depth of 8.
+- A stall threshold of 4 and 4 entries of slack give a depth of 8. The writer
+  holds its stage A on the registered stall, so in practice only 2 further
+  enqueues follow, and a testbench run that fills each bank's buffer while
+  the bank is read reached 6 entries at most. Entries 6 and 7 are margin.
 
 The threshold keeps stalls out of normal traffic. With cells spread over the
 banks, an entry is added with a probability of about 1/16 per bank and cycle

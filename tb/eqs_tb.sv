@@ -261,6 +261,15 @@ module eqs_tb;
   int dr6_queue;                  // queue whose enqueue-to-grant distance is printed, or -1
   longint dr6_grant;
 
+  // exact token count of one shaped queue that sends alone, 8 fraction bits
+  int shape_queue;                // queue followed, or -1
+  longint shape_tokens;           // T in the cycle before the current one
+  longint shape_rate;
+  longint shape_burst;
+  longint shape_charge;           // bytes times 256 granted in that cycle
+  longint shape_next;             // earliest cycle of the next grant, or -1 before the first
+  int shape_grants;
+
   // bubble tracking for preloaded drains
   bit bubble_on;
   longint bubble_first;
@@ -494,6 +503,7 @@ module eqs_tb;
     last_grant_cycle = -1;
     last_grant_cells = 0;
     sched_exact = 0;
+    shape_queue = -1;
     // Start the source again at a packet boundary.
     while (source.size() > 0 && !source[0].sb[28])
       void'(source.pop_front());
@@ -537,6 +547,32 @@ module eqs_tb;
       void'(link_drain.pop_front());
       drained++;
     end
+  endfunction
+
+  // A grant of the followed queue needs T >= 0 in its grant cycle, and the
+  // lock of its packet sets the earliest cycle of the next one.
+  function automatic void shape_grant(eqs_packet packet);
+    if (shape_tokens < 0)
+      fail($sformatf("queue %0d granted with %0d/256 tokens (RATE %0d, BURST %0d)", shape_queue, shape_tokens, shape_rate, shape_burst));
+    shape_charge = longint'(packet.length) * 256;
+    shape_next = cycle - 1 + packet.cells;
+    shape_grants++;
+  endfunction
+
+  // Called at each falling edge after the grant monitor, with shape_tokens
+  // holding T of the previous cycle. A queue that holds a packet and
+  // conforms in a cycle after its lock must be granted in that cycle.
+  function automatic void shape_step(bit granted);
+    if (shape_queue < 0)
+      return;
+    if (!granted && shape_next >= 0 && cycle - 1 >= shape_next && shape_tokens >= 0 && ungranted(shape_queue) > 0)
+      fail($sformatf("queue %0d conforms with %0d/256 tokens at cycle %0d but is not granted (RATE %0d, BURST %0d)",
+                     shape_queue, shape_tokens, cycle - 1, shape_rate, shape_burst));
+    shape_tokens += shape_rate;
+    if (shape_tokens > shape_burst * 256)
+      shape_tokens = shape_burst * 256;
+    shape_tokens -= shape_charge;
+    shape_charge = 0;
   endfunction
 
   function automatic void monitor_grant();
@@ -609,6 +645,9 @@ module eqs_tb;
           fail($sformatf("grant to queue %0d with %0d tokens", queue, model.tokens[queue] / 256));
         model.charge_tokens(queue, packet.length);
       end
+
+      if (queue == shape_queue)
+        shape_grant(packet);
 
       // VL claim
       if (claim_check && vl == claim_vl && claim_queue >= 0 && queue != claim_queue)
@@ -887,6 +926,7 @@ module eqs_tb;
     end else if (started) begin
       if (eg_grant_valid === 1'b1)
         monitor_grant();
+      shape_step(eg_grant_valid === 1'b1 && eg_grant_queue == shape_queue);
       monitor_egress();
       if (grants.size() > 0 && cycle - grants[0].cycle > 6) begin
         fail($sformatf("grant to queue %0d at cycle %0d has no sop after 6 cycles", grants[0].queue, grants[0].cycle));
@@ -1727,7 +1767,8 @@ module eqs_tb;
       check_status_registers();
     endtask
 
-    // Credits, VL claims and pause: DR-3, DR-11, DR-13, overflow, return timing.
+    // Credits, VL claims and pause: DR-3, DR-11, DR-13, overflow, return timing,
+    // then the count of every VL.
     task test_credit();
       logic [31:0] value;
       longint packets_before[3];
@@ -1892,6 +1933,8 @@ module eqs_tb;
       wait_drained(30000);
       check_status_registers();
       check_credit_registers();
+
+      test_vl_credit();
     endtask
 
     // Buffer full, link write buffer pressure, DR-15 and DR-6.
@@ -1980,6 +2023,83 @@ module eqs_tb;
         gen_on = 0;
         $display("link write load, %0d queues: in_ready low for %0d cycles", pattern, in_ready_low_cycles - low_before);
         wait_drained(20000);
+      end
+      check_status_registers();
+
+      // Shallow queues, filled and drained at line rate, so that each
+      // refill reads a link written a few cycles before, which may still
+      // wait in the link write buffer.
+      for (int depth = 5; depth <= 10; depth++) begin
+        int queues;
+        int held;
+        queues = 1 + depth % 3;
+        generator_defaults();
+        for (int q = 0; q < queues; q++) begin
+          gen_queues.push_back(q);
+          gen_max_len[q] = depth % 2 ? 64 : 128;
+        end
+        src_offer_pct = 100;
+        pause_drive = 8'hff;
+        gen_on = 1;
+        held = 0;
+        while (held < depth) begin
+          wait_cycles(1);
+          held = 0;
+          for (int q = 0; q < queues; q++)
+            held += model.cells_held(q);
+        end
+        pause_drive = 8'h00;
+        wait_cycles(400);
+        gen_on = 0;
+        wait_drained(5000);
+      end
+      check_status_registers();
+
+      // A full link write buffer in a bank that is being read. One strict
+      // queue takes every fourth cell of a run of one-cell packets, and
+      // twelve more queues first fill their lookahead and then take one of
+      // those slots each as their tail. A writer that takes the banks in
+      // turn from reset puts all of these in one bank, and each of the four
+      // offsets gives another bank. While the strict queue is chased, each
+      // of the twelve receives a cell, so link writes to the bank being
+      // read wait in its buffer until it is full and ingress stalls.
+      for (int offset = 0; offset < 4; offset++) begin
+        int chase;
+        int tails[$];
+        int others[$];
+        int prefill[$];
+        chase = 1 + offset;
+        tails.delete();
+        others.delete();
+        prefill.delete();
+        for (int q = 0; q < num_queues; q++)
+          if (q != chase && tails.size() < 12)
+            tails.push_back(q);
+          else if (q != chase)
+            others.push_back(q);
+        foreach (tails[i])
+          for (int k = 0; k < 4; k++)
+            prefill.push_back(tails[i]);
+        fresh_core(2048);
+        set_qcfg(chase, 1, 1, 7, chase % 8, 0);
+        pause_drive = 8'hff;
+        for (int slot = 0; slot < 176; slot++) begin
+          int q;
+          if (slot % 4 == offset)
+            q = slot / 4 >= 32 ? tails[slot / 4 - 32] : chase;
+          else if (prefill.size() > 0)
+            q = prefill.pop_front();
+          else
+            q = others[slot % others.size()];
+          void'(push_packet(q, $urandom_range(64, 1)));
+        end
+        wait_source_empty(5000);
+        wait_cycles(16);
+        pause_drive = 8'h00;
+        wait_cycles(4);
+        foreach (tails[i])
+          void'(push_packet(tails[i], $urandom_range(64, 1)));
+        wait_drained(5000);
       end
       check_status_registers();
 
@@ -2271,6 +2391,225 @@ module eqs_tb;
       check_status_registers();
     endtask
 
+    // Length of a packet whose charge, refilled by an odd RATE from a BURST
+    // of 0, passes through -residue/256 bytes on its last step below zero.
+    function int landing_length(int rate, int residue);
+      int inverse;
+      int length;
+      inverse = 1;
+      while ((256 * inverse) % rate != 1)
+        inverse++;
+      length = (residue * inverse) % rate;
+      if (length == 0)
+        length = rate;
+      while (256 * length < 2 * rate)
+        length += rate;
+      return length;
+    endfunction
+
+    function void landing_lengths(int rate, ref int lengths[$]);
+      int residues[$];
+      residues = '{1, rate - 1, 2, rate - 2, 3, rate / 2, 4, rate - 4, 7, 15, 31};
+      lengths.delete();
+      foreach (residues[i])
+        if (residues[i] > 0 && residues[i] < rate)
+          lengths.push_back(landing_length(rate, residues[i]));
+      // the count left by the last packet is seen only by a grant after it
+      lengths.push_back(1);
+    endfunction
+
+    // One queue alone with its shaper, its packets loaded behind pause. The
+    // token count is followed cycle by cycle from BURST, and every grant is
+    // checked against it in both directions.
+    task shaper_alone(int queue, int rate, int burst, int lengths[$]);
+      shape_queue = -1;
+      pause_drive = 8'hff;
+      set_qcfg(queue, 1, 0, 0, queue % 8, 0);
+      apb_write(queue_addr(queue, RATE), rate);
+      apb_write(queue_addr(queue, BURST), burst);
+      set_qcfg(queue, 1, 0, 0, queue % 8, 1);
+      foreach (lengths[i])
+        void'(push_packet(queue, lengths[i]));
+      wait_source_empty(5000);
+      wait_cycles(16);
+      shape_rate = rate;
+      shape_burst = burst;
+      shape_tokens = longint'(burst) * 256;
+      shape_charge = 0;
+      shape_next = -1;
+      shape_grants = 0;
+      shape_queue = queue;
+      pause_drive = 8'h00;
+    endtask
+
+    // Exact token arithmetic for every queue: a BURST of 0 puts the clamp at
+    // the point where the queue starts to conform, and the landing lengths
+    // pass that point with every small residue, at a slow and a fast RATE.
+    // RATE 0 then checks the count left after the charges.
+    task test_tokens();
+      int lengths[$];
+      int only;
+      if (!$value$plusargs("tokens_queue=%d", only))
+        only = -1;
+      fresh_core(2048);
+      for (int q = 0; q < num_queues; q++) begin
+        int slow;
+        int fast;
+        int burst;
+        int left;
+        if (only >= 0 && q != only)
+          continue;
+        slow = 33 + 2 * ((q * 91) % 112);
+        fast = 2049 + 2 * ((q * 613) % 1024);
+
+        landing_lengths(slow, lengths);
+        shaper_alone(q, slow, 0, lengths);
+        wait_drained(20000);
+        while (shape_tokens < 0)
+          wait_cycles(1);
+        apb_expect(queue_addr(q, TOKENS), 0, $sformatf("TOKENS[%0d] refilled at RATE %0d", q, slow));
+        if (shape_grants != lengths.size())
+          fail($sformatf("shaper: %0d of %0d grants followed on queue %0d", shape_grants, lengths.size(), q));
+
+        // a longest packet first, whose refill passes every high bit
+        landing_lengths(fast, lengths);
+        lengths.push_front(landing_length(fast, 1) + fast * ((MAX_LENGTH - landing_length(fast, 1)) / fast));
+        shaper_alone(q, fast, 0, lengths);
+        wait_drained(20000);
+        while (shape_tokens < 0)
+          wait_cycles(1);
+        for (int k = 0; k < 2; k++)
+          apb_expect(queue_addr(q, TOKENS), 0, $sformatf("TOKENS[%0d] refilled at RATE %0d", q, fast));
+
+        burst = $urandom_range(3000, 0);
+        lengths.delete();
+        for (int k = 0; k < 5; k++)
+          lengths.push_back($urandom_range(1500, 1));
+        shaper_alone(q, 0, burst, lengths);
+        left = lengths.size();
+        begin
+          longint tokens;
+          tokens = longint'(burst) * 256;
+          foreach (lengths[i])
+            if (tokens >= 0) begin
+              tokens -= longint'(lengths[i]) * 256;
+              left--;
+            end
+        end
+        wait_cycles(300);
+        apb_expect(queue_addr(q, TOKENS), 32'(shape_tokens / 256), $sformatf("TOKENS[%0d] at RATE 0 after the charges", q));
+        apb_expect(queue_addr(q, PACKETS), left, $sformatf("PACKETS[%0d] held by a RATE of 0", q));
+        shape_queue = -1;
+        set_qcfg(q, 1, 0, 0, q % 8, 0);
+        wait_drained(20000);
+        apb_expect(queue_addr(q, TOKENS), burst, $sformatf("TOKENS[%0d] with SHAPE_EN 0", q));
+      end
+      check_status_registers();
+    endtask
+
+    // Every queue at every strict level and in every ETS group, with the
+    // grant order checked exactly. One block of eight queues is ETS in each
+    // set of eight rounds, so both neighbours of every level hold strict
+    // queues. BURST is 0 throughout, which an unshaped queue ignores.
+    task test_levels();
+      int blocks;
+      fresh_core(2048);
+      blocks = (num_queues + 7) / 8;
+      for (int q = 0; q < num_queues; q++)
+        apb_write(queue_addr(q, BURST), 0);
+      for (int round = 0; round < 8 * blocks; round++) begin
+        pause_drive = 8'hff;
+        for (int q = 0; q < num_queues; q++)
+          set_qcfg(q, 1, q / 8 != round / 8, (q + round) % 8, q % 8, 0);
+        // A queue that joins a level keeps its round-robin position from
+        // the level it left, so the first grant of each level is learned.
+        for (int l = 0; l < 8; l++) begin
+          model.strict_last_known[l] = 0;
+          model.queue_last_known[l] = 0;
+        end
+        for (int k = 0; k < 3; k++)
+          for (int q = 0; q < num_queues; q++)
+            if (k < 2 || (q + round) % 3 == 0)
+              void'(push_packet(q, $urandom_range(192, 1)));
+        wait_source_empty(5000);
+        wait_cycles(16);
+        release_exact($sformatf("levels round %0d", round), 5000);
+      end
+      for (int q = 0; q < num_queues; q++)
+        apb_expect(queue_addr(q, TOKENS), 0, $sformatf("TOKENS[%0d] with BURST 0 and SHAPE_EN 0", q));
+      check_queue_registers();
+      check_status_registers();
+    endtask
+
+    // Credits on every VL: the boundary of one packet, then counts with
+    // each of the high bits set and a low part below the packet's need,
+    // then saturation. Every count is read back exactly.
+    task test_vl_credit();
+      fresh_core(100000, 1);
+      for (int v = 0; v < 16; v++) begin
+        int queue;
+        int cells;
+        int credit;
+        int targets[4];
+        longint grants_before;
+        queue = v % num_queues;
+
+        cells = $urandom_range(MAX_CELLS, 2);
+        void'(push_packet(queue, cells * 64 - $urandom_range(63, 0), v));
+        wait_source_empty(1000);
+        wait_cycles(20);
+        grants_before = grant_count[queue];
+        manual_returns.push_back('{v, cells - 1});
+        wait_cycles(40);
+        if (grant_count[queue] != grants_before)
+          fail($sformatf("VL %0d: packet of %0d cells granted on %0d credits", v, cells, cells - 1));
+        apb_expect(credit_addr(v), cells - 1, $sformatf("CREDIT[%0d] one short of the packet", v));
+        manual_returns.push_back('{v, 1});
+        wait_cycles(20);
+        if (grant_count[queue] == grants_before)
+          fail($sformatf("VL %0d: packet of %0d cells not granted on exactly its credit", v, cells));
+        wait_drained(2000);
+        apb_expect(credit_addr(v), 0, $sformatf("CREDIT[%0d] after the packet", v));
+
+        credit = 0;
+        targets = '{1024, 2048, 4096, 7168};
+        foreach (targets[i]) begin
+          int low;
+          cells = $urandom_range(MAX_CELLS, 2);
+          low = $urandom_range(cells - 1, 0);
+          for (int left = targets[i] + low - credit; left > 0; left -= 255)
+            manual_returns.push_back('{v, left > 255 ? 255 : left});
+          credit = targets[i] + low;
+          wait_link_quiet();
+          apb_expect(credit_addr(v), credit, $sformatf("CREDIT[%0d] raised", v));
+          grants_before = grant_count[queue];
+          void'(push_packet(queue, cells * 64 - $urandom_range(63, 0), v));
+          wait_source_empty(1000);
+          wait_cycles(20);
+          if (grant_count[queue] == grants_before)
+            fail($sformatf("VL %0d: packet of %0d cells not granted on %0d credits", v, cells, credit));
+          wait_drained(2000);
+          credit -= cells;
+          apb_expect(credit_addr(v), credit, $sformatf("CREDIT[%0d] after a packet on %0d credits", v, credit + cells));
+        end
+
+        // saturation
+        for (int k = 0; k < 5; k++)
+          manual_returns.push_back('{v, 255});
+        wait_link_quiet();
+        apb_expect(credit_addr(v), CREDIT_MAX, $sformatf("CREDIT[%0d] saturated", v));
+        dut_acc[v] = dut_charged[v] + CREDIT_MAX;
+        for (int k = 0; k < 8; k++)
+          acc_hist[v][k] = dut_acc[v];
+        cells = $urandom_range(MAX_CELLS, 2);
+        void'(push_packet(queue, cells * 64, v));
+        wait_drained(2000);
+        apb_expect(credit_addr(v), CREDIT_MAX - cells, $sformatf("CREDIT[%0d] after a packet from saturation", v));
+      end
+      apb_expect(REG_STATUS, 1, "STATUS after saturation on every VL");
+      check_status_registers();
+    endtask
+
     // Random configuration and traffic, used as the start state of reset tests.
     task random_state(int cycles);
       generator_defaults();
@@ -2493,6 +2832,7 @@ module eqs_tb;
     pause_drive = 8'hff;
     link_hold_after_reset = 0;
     idle_mask_queue = -1;
+    shape_queue = -1;
     dr6_queue = -1;
     claim_queue = -1;
     apb_check_model = 1;
@@ -2531,6 +2871,8 @@ module eqs_tb;
       "core_reset": tests.test_core_reset();
       "apb_reset": tests.test_apb_reset();
       "both_resets": tests.test_both_resets();
+      "tokens": tests.test_tokens();
+      "levels": tests.test_levels();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tests.wait_cycles(10);
