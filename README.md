@@ -17,8 +17,9 @@ corridor with its two register fences.
 
 ## Status
 
-The figures below come from the flow at commit `04b2577` (run R04, made by CI's flow). The block is
-placed, not routed, and is **not signed off**.
+The layout figures below come from CI's flow at commit `04b2577` (run R04),
+and the bench figures from the bench at the latest commit. The block is placed,
+not routed, and is **not signed off**.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -37,6 +38,8 @@ placed, not routed, and is **not signed off**.
 | signal layers | M1 to M7 | M2 to M7 set in the flow | R04 |
 | static IR drop | within 2.5% per rail | not run on a routed design | |
 | scan shift at 100 MHz, func and shift modes | constrained and timed | both modes constrained; shift not timed in layout | |
+| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, one on `pclk`; a pattern passes through each | R04, `make scan-sim` |
+| no unknown control output after reset | none | none in the four-state run | `make fourstate` |
 
 Closed: the specification (`doc/`), the queue manager models, the RTL at full
 size, the testbench and reference model, constraints for both modes, the
@@ -51,6 +54,9 @@ Open:
   grant. Listed as a miss until the hub is made smaller.
 - Clock tree, routing, GDS, hold, static drop and the whole sign-off run.
 - Coverage and gate-level simulation, which join with the first full pass.
+- One mutant in the control draw survives: entry 7 of bank 2's link write
+  buffer. The buffer never holds more than 6 entries, because the writer stops
+  at 4, so no test can reach it (the check allows it: 19 of 20 caught).
 
 ## Use
 
