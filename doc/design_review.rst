@@ -125,8 +125,11 @@ the queue manager (doc/qmgr_model.rst).
        each grant while its next head came from the link RAM, so a lower queue
        of 144-cell packets took the link in between. The strict queue got one
        cell in 145.
-     - A three-cell lookahead per queue in flip-flops, refilled by enqueues
-       and the chase, so the next head is ready at the next arbitration.
+     - A lookahead ring of four cells per queue in flip-flops, refilled by
+       enqueues and the chase, so the next head is ready at the next
+       arbitration. Three cells would do if the link word reached the ring in
+       the cycle it is read; the word is registered first for timing, and the
+       fourth slot covers that cycle.
        Shaper conformance includes the previous cycle's grant.
      - Bench run with a strict queue of one-cell packets against a lower
        queue of 144-cell packets: the strict queue gets every cycle.

@@ -1,21 +1,22 @@
 Queue manager models
 ====================
 
-The queue manager keeps every queue as a linked list of cells. Head cells sit
-in a three-entry lookahead in flip-flops, the links sit in one single-ported
-link RAM per bank, and a link write that meets a read of its bank waits in a
-link write buffer. We checked this protocol with two Murphi models before the
-RTL was written, at the smallest size at which requests collide: two queues
-and two banks of two cells, four cells in all. Both run with
-``make -C model/murphi``, which fails when a model finds an error, crashes or
-runs past five minutes. They are not part of CI. The top-level ``make model``
-runs the same.
+The queue manager keeps every queue as a linked list of cells. The first
+cells of each queue, up to four, sit in a lookahead ring in flip-flops, the
+links sit in one single-ported link RAM per bank, and a link write that meets
+a read of its bank waits in that bank's link write buffer. We checked this
+protocol with two Murphi models at the smallest sizes at which link reads and
+writes collide. Both run with
+``make -C model/murphi`` (or ``make model`` at the top), which fails when a
+model finds an error, misses a cover point, crashes, gives no verdict or runs
+past five minutes. They are not part of CI.
 
 - ``model/murphi/qmgr_msg.m`` is the message model. Writer, queue manager,
   link RAMs, scheduler, reader and link partner act one at a time in any
   order, so every delay between them is explored.
 - ``model/murphi/qmgr_pipe.m`` is the pipeline model. One rule is one clock
-  cycle of the queue manager, with the timing of the plan (Hub, Pipelines).
+  cycle of the queue manager, with the timing of the plan (Hub, Pipelines and
+  Link write buffer).
 
 Both keep a reference copy of each queue's cells in arrival order and of the
 metadata written with each cell, and check the design against it.
@@ -25,9 +26,10 @@ Message model
 
 The writer sends one packet at a time, cell by cell, each in a free cell of
 its choice, through a one-entry enqueue channel. The queue manager takes an
-enqueue, writes ``link[old tail]`` either to the RAM or into the write buffer
-of that bank, and puts the cell straight into the lookahead when every cell of
-the queue is already there. A refill read issues as soon as a cell lies beyond
+enqueue and puts the cell straight into the lookahead when every cell of the
+queue is already there and there is room. Otherwise the cell lies beyond the
+lookahead, and ``link[old tail]`` is written either to the RAM or into the
+write buffer of that bank. A refill read issues as soon as a cell lies beyond
 the lookahead, the lookahead has room and its last address is known. The read
 word is fixed when the read issues, from the newest buffered write of the
 address or else the RAM, and the response reaches the queue manager some time
@@ -38,6 +40,11 @@ when its VL holds credits for the whole packet, charges them all at the grant
 and then pops the rest of the packet one cell at a time. The reader passes
 each cell to the link partner and returns it to the free list. The partner
 frees a block at any time and returns its credit.
+
+The lookahead of this model has three entries, one fewer than the ring. With
+four cells in the model, the fourth cell of a queue then lies beyond the
+lookahead, so links are written and read. A fourth entry would need a fifth
+cell to reach the same cases.
 
 Any step that meets something it does not expect stops the run: an enqueue of
 a cell the writer does not hold, a link read or write of a cell its queue does
@@ -56,39 +63,50 @@ always has its link read under way.
 Pipeline model
 --------------
 
-Each cycle the environment chooses an enqueue in stage W (any free cell, sop
-with a queue and length or the next cell of the current packet, or none) and a
-grant (any eligible queue, or none). In the cycle:
+Each cycle the environment chooses an enqueue in stage W (any free cell, with
+a queue, or none) and a grant (any queue whose head is ready, or none). In the
+cycle:
 
-- the refill read issues from the registered state, so it follows a pop by
-  one cycle (stage H); its address is the link RAM output when the same
-  queue's previous read returns in this cycle (the chase), else the last
-  lookahead entry;
-- the read takes the newest word of the same cycle's write, the write buffer
-  and the RAM, and its data is available in the next cycle;
-- a locked queue pops its next cell, or else the grant pops the head;
+- the granted queue pops its head slot, which moves the head pointer;
+- the word of the previous cycle's read leaves the link macro, is compared
+  with the write buffer and loads the arrival register;
+- the refill read of the queue popped in the previous cycle issues when that
+  queue has cells beyond its ring and a free slot, and reserves the slot;
+- the read address is that macro word when the same queue read in the
+  previous cycle (the chase), else the arrival register when it holds the
+  newest reserved cell, else the newest reserved slot;
+- the word in the arrival register is written into the slot that its read
+  reserved;
+- an enqueue goes into the next free slot when the queue has no cells beyond
+  its ring and fewer than four slots reserved, and otherwise writes
+  ``link[old tail]``;
 - the link write goes to the RAM, or into the buffer when its bank is read in
-  this cycle or the buffer is not empty;
-- a bank that is not read drains its oldest buffered word, and the new write
-  of that cycle, if any, joins the buffer behind it;
-- the lookahead shifts out the popped cell, then takes the arriving read word,
-  then a direct enqueue.
+  this cycle or the buffer is not empty, and a bank that is not read drains
+  its oldest buffered word.
 
-Beyond the checks of the message model, the pipeline model stops on two
-refill reads in one cycle, a bank accessed twice in one cycle, a lookahead or
-write buffer overflow, and a locked packet that finds its next cell missing.
-An invariant states that a queue holding a cell always has its head in
-flip-flops, so a queue can be granted again in the cycle after its grant
-(review row DR-12). A liveness property states that from every reachable
-state the buffer can drain back to the free list.
+Besides the ownership, order and metadata checks of the message model, the
+pipeline model stops on a lookahead or write buffer overflow, a word or an
+enqueue written into a filled slot, a refill read from a slot still on its
+way, and a grant of a queue whose head is not in flip-flops or whose head
+length differs from the scheduler's copy. Invariants state that the reserved
+slots hold the first cells of the queue (in the slot, in the arrival register
+or at the macro output), that cells beyond the ring exist only while the ring
+is full or its refill read is due, and that a queue with a complete packet at
+its head is ready, so a queue can be granted again in the cycle after its
+grant (review row DR-12).
+
+A state from which every rule leads back to itself is a deadlock in both
+models. In the pipeline model an idle cycle is always possible, so the check
+fires only when every cell is queued and no queue can be granted.
 
 Cover points must be reached, or the run fails. They show that the model
-reaches the chase, a chase read served from the write buffer, and the case of
-review row DR-6: a one-cell queue granted in cycle 0 and its next sop enqueued
-in cycle 0, 1 or 2.
+reaches a link write, the chase, a link read answered from the write buffer,
+a chase whose address came from the buffer, an enqueue into a full ring in
+the cycle it pops, and the case of review row DR-6: a one-cell queue granted
+in cycle 0 and its next sop enqueued in cycle 0, 1 or 2.
 
-Sizes and results
------------------
+Sizes
+-----
 
 .. list-table::
    :header-rows: 1
@@ -98,22 +116,38 @@ Sizes and results
      - pipeline model
    * - queues, banks, cells per bank
      - 2, 2, 2
-     - 2, 2, 2
+     - 2, 2, 3
    * - lookahead entries
      - 3
-     - 3
+     - 4
    * - cells per packet
      - 1 to 2
-     - 1 to 4
+     - 1
    * - VLs, partner blocks per VL
      - 1, 2
      - not modelled
    * - write buffer entries per bank
      - 1
-     - 2
+     - 3
    * - reader entries
      - 1
      - not modelled
+
+The pipeline model was first run at two banks of two cells. There a queue can
+hold at most four cells, which the ring takes in full, so every enqueue goes
+straight into the ring and no link is ever written or read. That run ended
+after 61,578 states and 19 s with five covers missed: the link write, the
+chase, both buffer hits and the enqueue into a full ring. At two banks of
+three cells a queue can hold two cells beyond its ring, enough for a chase
+whose address is still in the buffer.
+
+A buffer of three entries per bank cannot overflow at this size, because its
+rows are unique and a bank has three rows. The depth of 8 at full size rests
+on the stall latency of the writer and is derived in the plan (Link write
+buffer).
+
+Results
+-------
 
 Runs with 4 threads, compiled with ``-O2 -mcx16``:
 
@@ -126,52 +160,76 @@ Runs with 4 threads, compiled with ``-O2 -mcx16``:
      - check time
      - result
    * - message
-     - 6,739,188
-     - 30,769,445
-     - 142 s
+     - 14,047,000
+     - 60,244,911
+     - 277 s
      - no error
    * - pipeline
-     - 4,610
-     - 41,980
-     - 1 s
+     - 1,078,989
+     - 12,059,360
+     - 141 s
      - no error, every cover reached
 
-Generating and compiling the message model adds about two minutes, so
-``make -C model/murphi`` takes about five minutes in all.
+Generating and compiling the two models adds about three minutes, so
+``make -C model/murphi`` takes about ten minutes in all. Neither model found an
+error in the protocol as the decisions below give it.
+
+The message model is within 25 s of the time limit. Before a direct enqueue
+stopped writing a link, it had 6,739,188 states. That version also held a
+direct enqueue back while the write buffer of the tail's bank was full, which
+the present one does not. A slower or busier machine can push the message
+model past five minutes, and it must then be cut down further.
 
 Decisions
 ---------
 
-The plan leaves these points open. We chose the simplest form, and the RTL
-must follow it.
+The plan (Hub, Link write buffer) gives these rules, and the RTL follows
+them. The pipeline model checks all of them, the message model those that do
+not depend on the cycle.
 
-- An enqueue goes straight into the lookahead when the queue's registered
-  count equals its lookahead entries plus the read word arriving in that
-  cycle, and that sum is below three. A pop in the same cycle shifts the
-  lookahead first, so a cell enqueued into a queue that the same pop empties
-  becomes its head.
-- A refill read issues only when the registered count shows a cell beyond the
-  lookahead and the arriving word, and there is room. This is the fix of
-  review row DR-6. With it, at most one queue reads in a cycle, because room
-  only opens by a pop and there is one pop per cycle.
-- An enqueue into a queue whose registered count is 0 writes no link, because
-  the stale tail may already belong to another queue. When the count is 1 and
-  the same cycle pops that cell, the link write to it still happens and is
-  harmless, because its link is never read again.
+- The lookahead is a ring of four slots per queue. A word read from the link
+  RAM reaches the ring two cycles after its read, three after the pop that
+  started it, and with three slots a queue of one-cell packets could not be
+  granted in consecutive cycles (review row DR-12).
+- A slot is reserved when a refill read issues for it or a cell is enqueued
+  straight into it. The queue holds its reserved slots plus the cells beyond
+  them, and a pop frees the head slot by moving the head pointer.
+- The refill read issues in the cycle after a pop, for the popped queue, when
+  cells lie beyond its ring. It reads the link of the newest reserved cell.
+  With one pop per cycle there is at most one link read per cycle.
+- When the same queue read in the previous cycle, the address is the raw
+  macro output after the buffer hit select (the chase), so one hop takes one
+  cycle.
+- The read word, after the hit select, is registered in an arrival register
+  and written into its reserved slot from there. The head candidates and the
+  next read address look at the arrival register as well as the slots.
+- A read compares its row with its bank's buffer in the cycle after the read,
+  from the registered read address, and a hit replaces the macro word. The
+  buffer still holds the newest word then, because a bank does not drain in
+  its read cycle and a write in that cycle joins the buffer.
+- An enqueue goes straight into the ring when no cells lie beyond it and the
+  ring is not full. The decision uses the registered counts, so an enqueue
+  into a full ring that pops in the same cycle lands beyond the ring.
+- An enqueue that goes straight into the ring writes no link. A link is read
+  only for a cell whose successor lies beyond the ring, and that successor's
+  enqueue wrote it.
 - The write buffer is a FIFO per bank. A new write joins it when its bank is
-  read or the buffer is not empty, so two writes of one address never land out
-  of order. The oldest entry drains in any cycle in which the bank is not
-  read.
-- A read compares its address with the same cycle's write, then the buffer
-  from newest to oldest, then takes the RAM word.
+  read or the buffer is not empty, so writes to one row land in order. The
+  oldest entry drains in any cycle in which the bank is not read. A write to
+  a row that is already waiting replaces that entry's word, so the rows in a
+  buffer are unique. The entry that drains in the same cycle does not count,
+  and such a write joins the buffer as a new entry.
 - Metadata (sop, eop, length, and in the message model the VL) is stored with
   every cell, as in the link word.
+
+These choices belong to the models only:
+
 - The pipeline model returns a popped cell to the free list at the end of its
   pop cycle, earlier than the reader does after its data read. Earlier reuse
-  only adds behaviour, and at four cells the chase cannot be reached without
-  it. The writer may take any free cell, which covers the writer's bank rule.
-- The scheduler of the pipeline model may grant any eligible queue or none,
-  which covers arbitration, credits, shapers and pause.
+  only adds behaviour. The writer may take any free cell, which covers the
+  writer's bank rule.
+- The scheduler of the pipeline model may grant any queue whose head is ready,
+  or none, which covers arbitration, credits, shapers and pause.
 - In the message model a link write may go to the buffer at any time, which
   covers every timing of a read of its bank. An enqueue that would need a full
   buffer waits in the enqueue channel, which stands for the ingress stall.
@@ -184,39 +242,77 @@ must follow it.
 What the models leave out
 -------------------------
 
+The pipeline model leaves out the packet lock, multi-cell packets and the
+liveness property. Its packets are one cell long, so the lock never engages
+and the model does not check that a locked packet streams from the ring.
+Bounded runs at the same size with packets of one or two cells explored more
+than 2.4 million states without an error but did not finish within five
+minutes. The earlier pipeline model stated that from every reachable state the
+buffer can drain back to the free list. With 2 threads at the present size, the
+search with that property ends in about four minutes, and its proof still had
+about 850,000 of 1.08 million states open two minutes later, so it was
+dropped. The invariants on the ring and the deadlock check stand in.
+
+The message model leaves out the fourth slot of the ring (see above), a second
+VL, a deeper write buffer and reader, and separate messages for cell frees and
+credit returns. A first version with all of these had explored more than 90
+million states after 30 minutes. Its liveness property was dropped too,
+because the prover needs hours at this size.
+
+Neither model contains:
+
 - the data macros and their one-access-per-bank rule, and the reader pipeline
   past stage H;
 - the writer's stages I, M and A, so the latency of ``lwb_stall`` and the
   buffer depth at full size are not checked here;
+- the scheduler's registered credit margins and pop bit;
 - length repair and discard, priority cell limits, VL claims, DWRR, shapers,
-  pause, resets and configuration;
-- in the message model: a second VL, a deeper write buffer and reader, and
-  separate messages for cell frees and credit returns. A first version with
-  all of these had explored more than 90 million states after 30 minutes, so
-  it was cut to the sizes above. Its liveness property (the buffer can always
-  drain) was dropped too, because the prover needs hours at 6.7 million
-  states, and the two progress invariants and the deadlock check stand in.
+  pause, resets and configuration.
 
-Findings
---------
+Planted faults and tests
+------------------------
 
-Neither model found an error in the protocol as the plan and the decisions
-above give it. Two results bear on the RTL:
+To show that the models catch faults, we ran each with one fault put in. In
+the pipeline model, link reads skip the write buffer. The run stopped after
+9,056 states and 3 s with "link read of an unwritten word" after 8 cycles.
+Its trace, on one queue with one-cell packets:
 
-- At this size the write buffer never holds more than one word per bank (a
-  cover of two words is never reached). The depth at full size still has to be
-  derived with the stall latency of the writer.
-- A read never needs the word written in the same cycle, because a read
-  issues only for a cell whose successor was enqueued in an earlier cycle. The
-  bypass is kept as the plan states it.
+.. list-table::
+   :header-rows: 1
 
-To show that the models catch faults, we ran each once with a fault put in.
+   * - cycle
+     - enqueue (bank)
+     - grant
+     - link RAMs
+   * - 1 to 4
+     - A (1), B (1), C (1), D (0)
+     - none
+     - A to D go straight into the ring, no link write
+   * - 5
+     - E (0)
+     - A
+     - the ring is full, so ``link[D]`` := E is written to the RAM
+   * - 6
+     - F (any)
+     - B
+     - the refill read of ``link[D]`` holds bank 0, so ``link[E]`` := F waits
+       in the buffer
+   * - 7
+     - none
+     - none
+     - the chase reads ``link[E]``
+   * - 8
+     - none
+     - none
+     - the word of ``link[E]`` must come from the buffer
+
 Each error trace becomes a testbench test. The tests below give the cells
-that the queue manager sees. In the testbench they are packets sent on one
-queue at ``in_*`` with ``in_valid`` held high, and the grants are forced by
-giving only that queue traffic. Every test expects the packets to leave on
-``eg_*`` in arrival order, each cell with the data and sideband it came in
-with, and no cell of another queue.
+that the queue manager sees. In the testbench they are packets sent at
+``in_*`` with ``in_valid`` held high. The bench times the grants by holding
+back the credits of the queue's VL, and sweeps each grant over a few cycles
+around the one given. Every test expects the packets of each queue to leave
+on ``eg_*`` in arrival order and whole, each cell with the data and sideband
+it came in with.
 
 .. list-table::
    :header-rows: 1
@@ -227,16 +323,19 @@ with, and no cell of another queue.
      - stimulus
    * - ``qmgr_chase_buffer_hit``
      - pipeline model, reads skip the write buffer
-     - 6 cycles, "link read of an unwritten word"
-     - One queue: a three-cell packet A, B, C in cells of banks 1, 1, 0, then
-       one-cell packets D (bank 0) and E. A is granted in the cycle D is
-       enqueued, and E is enqueued one cycle later, while the refill read of
-       ``link[C]`` holds bank 0, so ``link[D]`` waits in the buffer. The next
-       cycle the chase reads ``link[D]`` and must take E from the buffer.
-       Repeat with the banks swapped.
+     - 8 cycles, "link read of an unwritten word"
+     - One queue receives one-cell packets A, B, C (bank 1) and D (bank 0) in
+       consecutive cycles. E (bank 0) is enqueued while A is granted, so the
+       queue holds five cells and E lies beyond the ring. F is enqueued in
+       the next cycle while B is granted, and ``link[E]`` waits in the buffer
+       because the refill read of ``link[D]`` holds bank 0. The chase then
+       reads ``link[E]`` and must take F from the buffer. Repeat with the
+       banks swapped.
    * - ``qmgr_single_cell_requeue``
-     - pipeline model, refill read after every pop without a cell beyond
-     - 2 cycles, "link read of an unwritten word"
+     - pipeline model, a refill read after every pop that leaves a reserved
+       slot, whether or not a cell lies beyond the ring
+     - 3 cycles, count of cells beyond the ring below zero (X enqueued, then
+       X granted with Y enqueued, then the read)
      - Review row DR-6. A queue holds one one-cell packet X. X is granted in
        cycle 0 and the first cell Y of a two-cell packet is enqueued in
        cycle 0, then again with Y in cycle 1 and in cycle 2. Y's packet must
@@ -245,9 +344,11 @@ with, and no cell of another queue.
    * - ``qmgr_deferred_link_read``
      - message model, reads skip the write buffer
      - 9 steps, "link read of an unwritten word"
-     - One queue receives a one-cell packet A, a two-cell packet B, C and a
-       one-cell packet D, four cells that fill both banks, so D lies beyond
-       the lookahead. ``link[C]`` is written while another queue's chase
-       reads C's bank, so it waits in the buffer. A is granted in the next
-       cycle, and the refill read of ``link[C]`` must return D from the
-       buffer.
+     - In the model one queue receives one-cell packets A, B (bank 1), C and
+       D (bank 0), so D lies beyond the three-entry lookahead and
+       ``link[C]`` waits in the buffer until A is granted. With the ring of
+       four the bench sends a further one-cell packet E, so the queue holds
+       five cells and ``link[D]`` is written. Another queue's refill reads
+       hold D's bank in that cycle and the next, so the write waits in the
+       buffer. A is granted in the next cycle, and the refill read of
+       ``link[D]`` must return E from the buffer.

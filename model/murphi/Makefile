@@ -7,11 +7,10 @@ BUILD ?= ../../build/model
 
 MODELS = qmgr_msg qmgr_pipe
 
-# An idle cycle of an empty pipeline repeats its state, so the pipeline model
-# reports only states without a successor, and its liveness property covers
-# the rest.
-qmgr_msg_DEADLOCK = stuttering
-qmgr_pipe_DEADLOCK = stuck
+# A state whose every rule leads back to itself is a deadlock. The pipeline
+# model's idle cycle is always enabled, so only this form of the check can
+# fire there.
+DEADLOCK = stuttering
 
 .PHONY: all $(MODELS)
 all: $(MODELS)
@@ -20,7 +19,7 @@ $(BUILD):
 	mkdir -p $@
 
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection $($*_DEADLOCK) --output $@ $<
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection $(DEADLOCK) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread

@@ -326,6 +326,14 @@ end;
 
 -- ENQUEUE
 
+-- A cell goes straight into the lookahead when every cell of its queue is
+-- already there and there is room. Only a cell that lands beyond the
+-- lookahead writes link[old tail], because only such a link is ever read.
+function direct(q: queue_t): boolean;
+begin
+  return queues[q].count = queues[q].used & queues[q].used < LOOKAHEAD;
+end;
+
 -- A link write either goes to the RAM or, when it meets a read of its bank,
 -- waits in the bank's write buffer. Writes queue behind a non-empty buffer so
 -- that one address is never written out of order. A write that finds the
@@ -333,7 +341,7 @@ end;
 ruleset defer: boolean do
   rule "queue manager takes an enqueue"
     enq_valid
-    & (queues[enq_queue].count = 0
+    & (direct(enq_queue)
        | (defer & lwb[queues[enq_queue].tail.bank].used < LWB_DEPTH)
        | (!defer & lwb[queues[enq_queue].tail.bank].used = 0))
   ==>
@@ -348,7 +356,7 @@ ruleset defer: boolean do
     assert cells[c.bank][c.row].meta = enq_meta "enqueue metadata differs";
 
     -- link write
-    if queues[q].count > 0 then
+    if !direct(q) then
       tail := queues[q].tail;
       assert cells[tail.bank][tail.row].owner = QUEUED & cells[tail.bank][tail.row].queue = q "link write to a cell the queue does not own";
       if defer then
@@ -362,8 +370,7 @@ ruleset defer: boolean do
       end;
     end;
 
-    -- straight into the lookahead when every cell is already in it
-    if queues[q].count = queues[q].used & queues[q].used < LOOKAHEAD then
+    if direct(q) then
       queues[q].slots[queues[q].used].state := READY;
       queues[q].slots[queues[q].used].cell := c;
       queues[q].slots[queues[q].used].meta := enq_meta;

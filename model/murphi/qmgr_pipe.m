@@ -2,10 +2,10 @@
 const
   QUEUES: 2;
   BANKS: 2;
-  ROWS: 2;                      -- cells per bank
-  LOOKAHEAD: 3;
-  MAX_LENGTH: 4;                -- cells per packet
-  LWB_DEPTH: 2;                 -- link write buffer entries per bank
+  ROWS: 3;                      -- cells per bank
+  SLOTS: 4;                     -- lookahead ring per queue
+  MAX_LENGTH: 1;                -- cells per packet
+  LWB_DEPTH: 3;                 -- link write buffer entries per bank
 
 type
   queue_t: scalarset(QUEUES);
@@ -14,7 +14,7 @@ type
   length_t: 1..MAX_LENGTH;
   count_t: 0..BANKS * ROWS;
   order_index_t: 0..BANKS * ROWS - 1;
-  slot_index_t: 0..LOOKAHEAD - 1;
+  slot_t: 0..SLOTS - 1;
 
   cell_t: record
     bank: bank_t;
@@ -27,37 +27,37 @@ type
     length: length_t;
   end;
 
-  word_t: record
-    next: cell_t;
-    meta: meta_t;
-  end;
-
-  slot_t: record
+  -- a lookahead slot and a link word hold the same fields
+  entry_t: record
     cell: cell_t;
     meta: meta_t;
   end;
 
   cell_state_t: record
     free: boolean;              -- writer's free bitmap
-    link: word_t;               -- link RAM word
+    link: entry_t;              -- link RAM word
     queued: boolean;            -- reference
     queue: queue_t;             -- reference, while queued
     meta: meta_t;               -- reference, as written
   end;
 
   queue_state_t: record
-    count: count_t;
+    slot_word: array[slot_t] of entry_t;
+    slot_valid: array[slot_t] of boolean;
+    head_ptr: slot_t;
+    used: 0..SLOTS;             -- reserved slots
+    rest: count_t;              -- cells beyond the reserved slots
     packets: count_t;           -- complete packets not yet granted
     tail: cell_t;
-    used: 0..LOOKAHEAD;
-    slots: array[slot_index_t] of slot_t;
+    head_ready: boolean;
+    head_length: length_t;      -- scheduler's copy, while head_ready
+    count: count_t;             -- reference
     order: array[order_index_t] of cell_t;  -- reference, arrival order
-    emptied: 1..2;              -- reference, cycles since a pop emptied it
   end;
 
   lwb_entry_t: record
     row: row_t;
-    word: word_t;
+    word: entry_t;
   end;
 
   lwb_t: record
@@ -70,13 +70,23 @@ var
   cells: array[bank_t] of array[row_t] of cell_state_t;
   lwb: array[bank_t] of lwb_t;
 
-  -- LINK RAM OUTPUT (read issued in the previous cycle)
-  read_valid: boolean;
-  read_queue: queue_t;
-  read_word: word_t;
-
   -- QUEUE MANAGER
   queues: array[queue_t] of queue_state_t;
+
+  -- LINK READ PIPELINE
+  refill_valid: boolean;        -- a queue popped in the previous cycle
+  refill_owner: queue_t;
+  read_busy: boolean;           -- a link read issued in the previous cycle
+  read_owner: queue_t;
+  read_slot: slot_t;
+  read_addr: cell_t;
+  read_ram: entry_t;            -- macro output, before the buffer compare
+  arrival_valid: boolean;
+  arrival_owner: queue_t;
+  arrival_slot: slot_t;
+  arrival_word: entry_t;
+  earlier_valid: boolean;       -- reference: refill_owner a cycle later
+  earlier_owner: queue_t;
 
   -- WRITER, STAGE W
   writer_active: boolean;
@@ -85,9 +95,9 @@ var
   writer_written: 0..MAX_LENGTH;
 
   -- PACKET LOCK
-  locked: boolean;
+  lock_active: boolean;
   lock_queue: queue_t;
-  lock_remain: 0..MAX_LENGTH;
+  lock_left: 0..MAX_LENGTH;
 
   -- INPUTS OF THE CYCLE (cleared at its end)
   in_enq: boolean;
@@ -97,216 +107,404 @@ var
   in_grant: boolean;
   in_grant_queue: queue_t;
 
--- LINK RAM ACCESS
+-- REFERENCE
 
--- Newest first: the write of the same cycle, the write buffer, the RAM.
-function link_read(c: cell_t): word_t;
-var
-  word: word_t;
-  found: boolean;
+function owns(q: queue_t; c: cell_t): boolean;
 begin
-  found := false;
-  if in_enq then
-    if queues[in_queue].count > 0 then
-      if queues[in_queue].tail = c then
-        word.next := in_cell;
-        word.meta := in_meta;
-        found := true;
+  return cells[c.bank][c.row].queued & cells[c.bank][c.row].queue = q;
+end;
+
+function stored_eops(q: queue_t): count_t;
+var
+  n: count_t;
+  c: cell_t;
+begin
+  n := 0;
+  for i: order_index_t do
+    if i < queues[q].count then
+      c := queues[q].order[i];
+      if cells[c.bank][c.row].meta.eop then
+        n := n + 1;
       end;
     end;
   end;
-  for i := LWB_DEPTH - 1 to 0 by -1 do
-    if !found & i < lwb[c.bank].used then
-      if lwb[c.bank].entries[i].row = c.row then
-        word := lwb[c.bank].entries[i].word;
-        found := true;
-        cover "read forwarded from the write buffer" true;
-      end;
-    end;
-  end;
-  if !found then
-    word := cells[c.bank][c.row].link;
-  end;
-  return word;
+  return n;
 end;
 
 -- ONE CLOCK CYCLE
 
+-- Every value below the registers is formed first from the registered state
+-- and the inputs, then all registers load together, as at a clock edge.
 procedure cycle();
 var
-  arriving: array[queue_t] of boolean;
-  reading: boolean;
+  pop_valid: boolean;
+  pop_queue: queue_t;
+  lock_pop: boolean;
+  popped: entry_t;
+  macro_word: entry_t;
+  hit: boolean;
+  need: boolean;
+  chase: boolean;
+  last: slot_t;
   read_from: queue_t;
   read_address: cell_t;
-  new_word: word_t;
-  read_bank_busy: array[bank_t] of boolean;
-  popping: boolean;
-  pop_queue: queue_t;
-  popped: slot_t;
+  read_slot_now: slot_t;
+  read_here: array[bank_t] of boolean;
   direct: boolean;
-  target: cell_t;
+  write_valid: boolean;
+  write_cell: cell_t;
+  write_word: entry_t;
+  enq_entry: entry_t;
+  matched: boolean;
+  at_arrival: array[queue_t] of boolean;
+  keep_here: boolean;
+  keep_word: entry_t;
+  pop_here: boolean;
+  pop_word: entry_t;
+  next_ready: array[queue_t] of boolean;
+  next_length: array[queue_t] of length_t;
+  free_slot: slot_t;
+  next_slot: slot_t;
+  head: slot_t;
+  reserve: boolean;
+  ready: boolean;
   entry: lwb_entry_t;
-  drained: array[bank_t] of boolean;
+  turned: queue_state_t;
 begin
-  -- refill read (stage H of the previous pop)
-  reading := false;
-  for b: bank_t do
-    read_bank_busy[b] := false;
-    drained[b] := false;
-  end;
-  for q: queue_t do
-    arriving[q] := read_valid & read_queue = q;
-    if queues[q].count > queues[q].used + (arriving[q] ? 1 : 0)
-       & queues[q].used + (arriving[q] ? 1 : 0) < LOOKAHEAD then
-      assert !reading "two refill reads in one cycle";
-      reading := true;
-      read_from := q;
-      if arriving[q] then
-        read_address := read_word.next;
-        cover "chase" true;
-      else
-        assert queues[q].used > 0 "cells beyond an empty lookahead";
-        read_address := queues[q].slots[queues[q].used - 1].cell;
-      end;
-    end;
-  end;
-  if reading then
-    assert cells[read_address.bank][read_address.row].queued
-         & cells[read_address.bank][read_address.row].queue = read_from "link read of a cell the queue does not own";
-    new_word := link_read(read_address);
-    assert !isundefined(new_word.next.bank) "link read of an unwritten word";
-    read_bank_busy[read_address.bank] := true;
-  end;
-
-  -- pop by the grant or the lock (stage G)
-  popping := false;
-  if locked then
-    assert queues[lock_queue].used > 0 "bubble inside a locked packet";
-    popping := true;
+  -- POPS
+  pop_valid := lock_active | in_grant;
+  lock_pop := lock_active;
+  if lock_active then
     pop_queue := lock_queue;
-    popped := queues[lock_queue].slots[0];
-    assert !popped.meta.sop "sop inside a locked packet";
-    assert popped.meta.eop = (lock_remain = 1) "eop disagrees with the packet length";
-    lock_remain := lock_remain - 1;
-    if lock_remain = 0 then
-      locked := false;
-      undefine lock_queue;
-      undefine lock_remain;
-    end;
   elsif in_grant then
-    popping := true;
     pop_queue := in_grant_queue;
-    popped := queues[pop_queue].slots[0];
-    assert popped.meta.sop "grant of a queue whose head is not a sop";
-    queues[pop_queue].packets := queues[pop_queue].packets - 1;
-    if popped.meta.length > 1 then
-      locked := true;
-      lock_queue := pop_queue;
-      lock_remain := popped.meta.length - 1;
-    end;
-  end;
-  if popping then
-    assert popped.cell = queues[pop_queue].order[0] "cell out of order";
-    assert popped.meta = cells[popped.cell.bank][popped.cell.row].meta "metadata differs from the enqueue";
   end;
 
-  -- enqueue and link write (stage W)
-  direct := false;
-  if in_enq then
-    if !isundefined(queues[in_queue].emptied) then
-      if queues[in_queue].emptied = 1 then
-        cover "enqueue one cycle after a pop emptied the queue" in_meta.sop;
-      else
-        cover "enqueue two cycles after a pop emptied the queue" in_meta.sop;
+  -- LINK MACRO OUTPUT, COMPARED WITH THE BUFFER A CYCLE AFTER THE READ
+  hit := false;
+  if read_busy then
+    for i := LWB_DEPTH - 1 to 0 by -1 do
+      if !hit & i < lwb[read_addr.bank].used then
+        if lwb[read_addr.bank].entries[i].row = read_addr.row then
+          macro_word := lwb[read_addr.bank].entries[i].word;
+          hit := true;
+          cover "link read answered from the write buffer" true;
+        end;
       end;
     end;
-    if popping then
+    if !hit then
+      macro_word := read_ram;
+    end;
+    assert !isundefined(macro_word.cell.bank) "link read of an unwritten word";
+  end;
+
+  -- REFILL READ
+  need := false;
+  if refill_valid then
+    need := queues[refill_owner].rest > 0 & queues[refill_owner].used < SLOTS;
+  end;
+  if need then
+    read_from := refill_owner;
+    chase := false;
+    if read_busy then
+      chase := read_owner = read_from;
+    end;
+    if chase then
+      read_address := macro_word.cell;
+      cover "chase" true;
+      cover "chase answered from the write buffer" hit;
+    else
+      last := (queues[read_from].head_ptr + queues[read_from].used + SLOTS - 1) % SLOTS;
+      assert queues[read_from].used > 0 "cells beyond an empty lookahead";
+      if arrival_valid & arrival_owner = read_from & arrival_slot = last then
+        read_address := arrival_word.cell;
+      else
+        assert queues[read_from].slot_valid[last] "refill read from a slot still on its way";
+        read_address := queues[read_from].slot_word[last].cell;
+      end;
+    end;
+    read_slot_now := (queues[read_from].head_ptr + queues[read_from].used) % SLOTS;
+    assert owns(read_from, read_address) "link read of a cell the queue does not own";
+  end;
+  for b: bank_t do
+    read_here[b] := need & read_address.bank = b;
+  end;
+
+  -- ENQUEUE AND LINK WRITE
+  direct := false;
+  write_valid := false;
+  if in_enq then
+    enq_entry.cell := in_cell;
+    enq_entry.meta := in_meta;
+    direct := queues[in_queue].rest = 0 & queues[in_queue].used < SLOTS;
+    if (queues[in_queue].used > 0 | queues[in_queue].rest > 0) & !direct then
+      write_valid := true;
+      write_cell := queues[in_queue].tail;
+      write_word := enq_entry;
+      assert owns(in_queue, write_cell) "link write to a cell the queue does not own";
+      cover "link write" true;
+    end;
+
+    if queues[in_queue].count = 0 & in_meta.sop then
+      if refill_valid then
+        if refill_owner = in_queue then
+          cover "enqueue one cycle after a pop emptied the queue" true;
+        end;
+      end;
+      if earlier_valid & !(refill_valid & refill_owner = in_queue) then
+        if earlier_owner = in_queue then
+          cover "enqueue two cycles after a pop emptied the queue" true;
+        end;
+      end;
+    end;
+    if pop_valid then
       if pop_queue = in_queue & queues[in_queue].count = 1 then
         cover "enqueue in the cycle a pop empties the queue" in_meta.sop;
       end;
+      if pop_queue = in_queue & queues[in_queue].used = SLOTS then
+        cover "enqueue into a full ring that pops" true;
+      end;
+    end;
+  end;
+
+  -- HEAD FOR THE NEXT CYCLE
+  -- The candidate is the slot, the arrival register or the enqueue, the
+  -- candidate after a pop the same one place further on.
+  for q: queue_t do
+    at_arrival[q] := arrival_valid & arrival_owner = q;
+    head := queues[q].head_ptr;
+    free_slot := (head + queues[q].used) % SLOTS;
+    next_slot := (head + 1) % SLOTS;
+
+    keep_here := true;
+    if queues[q].slot_valid[head] then
+      keep_word := queues[q].slot_word[head];
+    elsif at_arrival[q] & arrival_slot = head then
+      keep_word := arrival_word;
+    elsif in_enq & in_queue = q & direct & free_slot = head then
+      keep_word := enq_entry;
+    else
+      keep_here := false;
     end;
 
-    if queues[in_queue].count > 0 then
-      target := queues[in_queue].tail;
-      assert cells[target.bank][target.row].queued
-           & cells[target.bank][target.row].queue = in_queue "link write to a cell the queue does not own";
-      if read_bank_busy[target.bank] | lwb[target.bank].used > 0 then
-        -- the write waits; the buffer head drains below if the bank is idle
-        if !read_bank_busy[target.bank] then
-          entry := lwb[target.bank].entries[0];
-          for i: 0..LWB_DEPTH - 1 do
-            if i > 0 then
-              lwb[target.bank].entries[i - 1] := lwb[target.bank].entries[i];
+    pop_here := true;
+    if queues[q].slot_valid[next_slot] then
+      pop_word := queues[q].slot_word[next_slot];
+    elsif at_arrival[q] & arrival_slot = next_slot then
+      pop_word := arrival_word;
+    elsif in_enq & in_queue = q & direct & free_slot = next_slot then
+      pop_word := enq_entry;
+    else
+      pop_here := false;
+    end;
+
+    if pop_valid & pop_queue = q then
+      ready := pop_here;
+      if ready then
+        ready := pop_word.meta.sop
+               & ((lock_pop ? queues[q].packets > 0 : queues[q].packets > 1)
+                  | (in_enq & in_queue = q & in_meta.eop));
+      end;
+      if ready then
+        next_length[q] := pop_word.meta.length;
+      end;
+    else
+      ready := keep_here;
+      if ready then
+        ready := keep_word.meta.sop
+               & (queues[q].packets > 0 | (in_enq & in_queue = q & in_meta.eop));
+      end;
+      if ready then
+        next_length[q] := keep_word.meta.length;
+      end;
+    end;
+    next_ready[q] := ready;
+  end;
+
+  -- POP CHECKS
+  if pop_valid then
+    head := queues[pop_queue].head_ptr;
+    if lock_pop then
+      assert queues[pop_queue].slot_valid[head] "bubble inside a locked packet";
+    else
+      assert queues[pop_queue].head_ready "grant of a queue whose head is not ready";
+      assert queues[pop_queue].slot_valid[head] "grant of a queue whose head is not in flops";
+    end;
+    popped := queues[pop_queue].slot_word[head];
+    assert popped.cell = queues[pop_queue].order[0] "cell out of order";
+    assert popped.meta = cells[popped.cell.bank][popped.cell.row].meta "metadata differs from the enqueue";
+    if lock_pop then
+      assert !popped.meta.sop "sop inside a locked packet";
+      assert popped.meta.eop = (lock_left = 1) "eop disagrees with the packet length";
+    else
+      assert popped.meta.sop "grant of a queue whose head is not a sop";
+      assert queues[pop_queue].head_length = popped.meta.length "scheduler's head length differs";
+    end;
+  end;
+
+  -- LINK WRITE BUFFER AND LINK RAMS
+  -- A read of the bank wins the macro, a waiting word drains in a cycle
+  -- without a read, and a new write joins the buffer whenever a word waits.
+  -- A write to a waiting row replaces its word, except in the entry that
+  -- drains in this cycle.
+  for b: bank_t do
+    if read_here[b] then
+      if write_valid & write_cell.bank = b then
+        matched := false;
+        for i := 0 to LWB_DEPTH - 1 do
+          if i < lwb[b].used then
+            if lwb[b].entries[i].row = write_cell.row then
+              lwb[b].entries[i].word := write_word;
+              matched := true;
             end;
           end;
-          undefine lwb[target.bank].entries[LWB_DEPTH - 1];
-          lwb[target.bank].used := lwb[target.bank].used - 1;
-          drained[target.bank] := true;
-          if cells[target.bank][entry.row].queued then
-            cells[target.bank][entry.row].link := entry.word;
-          end;
         end;
-        assert lwb[target.bank].used < LWB_DEPTH "link write buffer overflow";
-        lwb[target.bank].entries[lwb[target.bank].used].row := target.row;
-        lwb[target.bank].entries[lwb[target.bank].used].word.next := in_cell;
-        lwb[target.bank].entries[lwb[target.bank].used].word.meta := in_meta;
-        lwb[target.bank].used := lwb[target.bank].used + 1;
-      else
-        cells[target.bank][target.row].link.next := in_cell;
-        cells[target.bank][target.row].link.meta := in_meta;
-      end;
-    end;
-
-    direct := queues[in_queue].count = queues[in_queue].used + (arriving[in_queue] ? 1 : 0)
-            & queues[in_queue].used + (arriving[in_queue] ? 1 : 0) < LOOKAHEAD;
-  end;
-
-  -- write buffer drains into an idle link RAM
-  for b: bank_t do
-    if !read_bank_busy[b] & !drained[b] & lwb[b].used > 0 then
-      if !(in_enq & queues[in_queue].count > 0 & queues[in_queue].tail.bank = b) then
-        entry := lwb[b].entries[0];
-        for i: 0..LWB_DEPTH - 1 do
-          if i > 0 then
-            lwb[b].entries[i - 1] := lwb[b].entries[i];
-          end;
-        end;
-        undefine lwb[b].entries[LWB_DEPTH - 1];
-        lwb[b].used := lwb[b].used - 1;
-        if cells[b][entry.row].queued then
-          cells[b][entry.row].link := entry.word;
+        if !matched then
+          assert lwb[b].used < LWB_DEPTH "link write buffer overflow";
+          lwb[b].entries[lwb[b].used].row := write_cell.row;
+          lwb[b].entries[lwb[b].used].word := write_word;
+          lwb[b].used := lwb[b].used + 1;
         end;
       end;
+    elsif lwb[b].used > 0 then
+      entry := lwb[b].entries[0];
+      for i := 1 to LWB_DEPTH - 1 do
+        lwb[b].entries[i - 1] := lwb[b].entries[i];
+      end;
+      undefine lwb[b].entries[LWB_DEPTH - 1];
+      lwb[b].used := lwb[b].used - 1;
+      -- a word for a cell that has left its queue is never read again
+      if cells[b][entry.row].queued then
+        cells[b][entry.row].link := entry.word;
+      end;
+      if write_valid & write_cell.bank = b then
+        matched := false;
+        for i := 0 to LWB_DEPTH - 1 do
+          if i < lwb[b].used then
+            if lwb[b].entries[i].row = write_cell.row then
+              lwb[b].entries[i].word := write_word;
+              matched := true;
+            end;
+          end;
+        end;
+        if !matched then
+          lwb[b].entries[lwb[b].used].row := write_cell.row;
+          lwb[b].entries[lwb[b].used].word := write_word;
+          lwb[b].used := lwb[b].used + 1;
+        end;
+      end;
+    elsif write_valid & write_cell.bank = b then
+      cells[b][write_cell.row].link := write_word;
     end;
   end;
 
-  -- emptied age, reference only
+  -- LOOKAHEAD RING
   for q: queue_t do
-    if !isundefined(queues[q].emptied) then
-      if queues[q].emptied = 2 then
-        undefine queues[q].emptied;
-      else
-        queues[q].emptied := 2;
+    head := queues[q].head_ptr;
+    free_slot := (head + queues[q].used) % SLOTS;
+    reserve := (in_enq & in_queue = q & direct) | (need & read_from = q);
+    assert !reserve | queues[q].used < SLOTS "lookahead overflow";
+
+    if at_arrival[q] then
+      assert !queues[q].slot_valid[arrival_slot] "link word arrives in a filled slot";
+      queues[q].slot_word[arrival_slot] := arrival_word;
+      queues[q].slot_valid[arrival_slot] := true;
+    end;
+    if in_enq & in_queue = q & direct then
+      assert !queues[q].slot_valid[free_slot] "enqueue into a filled slot";
+      assert !(at_arrival[q] & arrival_slot = free_slot) "enqueue and link word into one slot";
+      queues[q].slot_word[free_slot] := enq_entry;
+      queues[q].slot_valid[free_slot] := true;
+    end;
+    if pop_valid & pop_queue = q then
+      if !(at_arrival[q] & arrival_slot = head) & !(in_enq & in_queue = q & direct & free_slot = head) then
+        queues[q].slot_valid[head] := false;
+        undefine queues[q].slot_word[head];
       end;
+    end;
+
+    if pop_valid & pop_queue = q then
+      queues[q].head_ptr := (head + 1) % SLOTS;
+    end;
+    queues[q].used := queues[q].used + (reserve ? 1 : 0) - ((pop_valid & pop_queue = q) ? 1 : 0);
+    queues[q].rest := queues[q].rest + ((in_enq & in_queue = q & !direct) ? 1 : 0) - ((need & read_from = q) ? 1 : 0);
+    if in_enq & in_queue = q & in_meta.eop then
+      queues[q].packets := queues[q].packets + 1;
+    end;
+    if in_grant & in_grant_queue = q then
+      queues[q].packets := queues[q].packets - 1;
+    end;
+    queues[q].head_ready := next_ready[q];
+    if next_ready[q] then
+      queues[q].head_length := next_length[q];
+    else
+      undefine queues[q].head_length;
+    end;
+    if in_enq & in_queue = q then
+      queues[q].tail := in_cell;
     end;
   end;
 
-  -- lookahead update: pop, then the arriving word, then a direct enqueue
-  if popping then
-    for i := 0 to LOOKAHEAD - 2 do
-      queues[pop_queue].slots[i] := queues[pop_queue].slots[i + 1];
+  -- PACKET LOCK
+  if in_grant then
+    if popped.meta.length > 1 then
+      lock_active := true;
+      lock_queue := in_grant_queue;
+      lock_left := popped.meta.length - 1;
     end;
-    undefine queues[pop_queue].slots[LOOKAHEAD - 1];
-    queues[pop_queue].used := queues[pop_queue].used - 1;
+  elsif lock_active then
+    if lock_left = 1 then
+      lock_active := false;
+      undefine lock_queue;
+      undefine lock_left;
+    else
+      lock_left := lock_left - 1;
+    end;
+  end;
+
+  -- LINK READ PIPELINE
+  arrival_valid := read_busy;
+  if read_busy then
+    arrival_owner := read_owner;
+    arrival_slot := read_slot;
+    arrival_word := macro_word;
+  else
+    undefine arrival_owner;
+    undefine arrival_slot;
+    undefine arrival_word;
+  end;
+  read_busy := need;
+  if need then
+    read_owner := read_from;
+    read_slot := read_slot_now;
+    read_addr := read_address;
+    read_ram := cells[read_address.bank][read_address.row].link;
+  else
+    undefine read_owner;
+    undefine read_slot;
+    undefine read_addr;
+    undefine read_ram;
+  end;
+  earlier_valid := refill_valid;
+  if refill_valid then
+    earlier_owner := refill_owner;
+  else
+    undefine earlier_owner;
+  end;
+  refill_valid := pop_valid;
+  if pop_valid then
+    refill_owner := pop_queue;
+  else
+    undefine refill_owner;
+  end;
+
+  -- REFERENCE
+  if pop_valid then
     for i := 0 to BANKS * ROWS - 2 do
       queues[pop_queue].order[i] := queues[pop_queue].order[i + 1];
     end;
     undefine queues[pop_queue].order[BANKS * ROWS - 1];
     queues[pop_queue].count := queues[pop_queue].count - 1;
-    if queues[pop_queue].count = 0 then
-      undefine queues[pop_queue].tail;
-      queues[pop_queue].emptied := 1;
-    end;
 
     -- the cell returns to the free list at once
     cells[popped.cell.bank][popped.cell.row].free := true;
@@ -316,28 +514,9 @@ begin
     undefine cells[popped.cell.bank][popped.cell.row].link;
   end;
 
-  for q: queue_t do
-    if arriving[q] then
-      assert queues[q].used < LOOKAHEAD "lookahead overflow";
-      queues[q].slots[queues[q].used].cell := read_word.next;
-      queues[q].slots[queues[q].used].meta := read_word.meta;
-      queues[q].used := queues[q].used + 1;
-    end;
-  end;
-
   if in_enq then
-    if direct then
-      assert queues[in_queue].used < LOOKAHEAD "lookahead overflow";
-      queues[in_queue].slots[queues[in_queue].used].cell := in_cell;
-      queues[in_queue].slots[queues[in_queue].used].meta := in_meta;
-      queues[in_queue].used := queues[in_queue].used + 1;
-    end;
     queues[in_queue].order[queues[in_queue].count] := in_cell;
     queues[in_queue].count := queues[in_queue].count + 1;
-    queues[in_queue].tail := in_cell;
-    if in_meta.eop then
-      queues[in_queue].packets := queues[in_queue].packets + 1;
-    end;
     cells[in_cell.bank][in_cell.row].free := false;
     cells[in_cell.bank][in_cell.row].queued := true;
     cells[in_cell.bank][in_cell.row].queue := in_queue;
@@ -359,14 +538,38 @@ begin
     end;
   end;
 
-  -- link RAM output for the next cycle
-  read_valid := reading;
-  if reading then
-    read_queue := read_from;
-    read_word := new_word;
-  else
-    undefine read_queue;
-    undefine read_word;
+  -- the tail of an empty queue is never used
+  for q: queue_t do
+    if queues[q].count = 0 then
+      undefine queues[q].tail;
+    end;
+  end;
+
+  -- Every slot number is taken modulo the ring from head_ptr, so turning a
+  -- ring to slot 0, with the slot numbers in flight, gives a state with the
+  -- same future. Doing so after each cycle keeps rotated copies of one state
+  -- out of the search.
+  for q: queue_t do
+    head := queues[q].head_ptr;
+    if head != 0 then
+      turned := queues[q];
+      for i: slot_t do
+        turned.slot_word[i] := queues[q].slot_word[(head + i) % SLOTS];
+        turned.slot_valid[i] := queues[q].slot_valid[(head + i) % SLOTS];
+      end;
+      turned.head_ptr := 0;
+      queues[q] := turned;
+      if arrival_valid then
+        if arrival_owner = q then
+          arrival_slot := (arrival_slot + SLOTS - head) % SLOTS;
+        end;
+      end;
+      if read_busy then
+        if read_owner = q then
+          read_slot := (read_slot + SLOTS - head) % SLOTS;
+        end;
+      end;
+    end;
   end;
 
   in_enq := false;
@@ -379,7 +582,7 @@ end;
 
 function eligible(q: queue_t): boolean;
 begin
-  return !locked & queues[q].packets > 0 & queues[q].used > 0;
+  return !lock_active & queues[q].head_ready;
 end;
 
 -- START
@@ -397,22 +600,38 @@ begin
   for b: bank_t do
     lwb[b].used := 0;
   end;
-  read_valid := false;
-  undefine read_queue;
-  undefine read_word;
   undefine queues;
   for q: queue_t do
-    queues[q].count := 0;
-    queues[q].packets := 0;
+    for i: slot_t do
+      queues[q].slot_valid[i] := false;
+    end;
+    queues[q].head_ptr := 0;
     queues[q].used := 0;
+    queues[q].rest := 0;
+    queues[q].packets := 0;
+    queues[q].head_ready := false;
+    queues[q].count := 0;
   end;
+  refill_valid := false;
+  undefine refill_owner;
+  read_busy := false;
+  undefine read_owner;
+  undefine read_slot;
+  undefine read_addr;
+  undefine read_ram;
+  arrival_valid := false;
+  undefine arrival_owner;
+  undefine arrival_slot;
+  undefine arrival_word;
+  earlier_valid := false;
+  undefine earlier_owner;
   writer_active := false;
   undefine writer_queue;
   undefine writer_length;
   undefine writer_written;
-  locked := false;
+  lock_active := false;
   undefine lock_queue;
-  undefine lock_remain;
+  undefine lock_left;
   in_enq := false;
   undefine in_cell;
   undefine in_queue;
@@ -494,31 +713,54 @@ invariant "every cell is free or in exactly one queue"
     & (cells[b][r].queued = !cells[b][r].free)
   endforall endforall;
 
-invariant "lookahead holds the first cells in order"
-  forall q: queue_t do forall i: slot_index_t do
-    i < queues[q].used
-      -> (queues[q].slots[i].cell = queues[q].order[i]
-          & queues[q].slots[i].meta = cells[queues[q].order[i].bank][queues[q].order[i].row].meta)
+invariant "counts agree with the queue"
+  forall q: queue_t do
+    queues[q].used + queues[q].rest = queues[q].count
+    & queues[q].packets + ((lock_active & lock_queue = q) ? 1 : 0) = stored_eops(q)
+    & (queues[q].count > 0 -> queues[q].tail = queues[q].order[queues[q].count - 1])
+  endforall;
+
+-- A reserved slot holds its cell, or the cell is in the arrival register or
+-- at the link macro output. Slots past the reserved ones are empty.
+invariant "ring holds the first cells in order"
+  forall q: queue_t do forall i: slot_t do
+    (i < queues[q].used
+      -> (queues[q].slot_valid[(queues[q].head_ptr + i) % SLOTS]
+            ? (queues[q].slot_word[(queues[q].head_ptr + i) % SLOTS].cell = queues[q].order[i]
+               & queues[q].slot_word[(queues[q].head_ptr + i) % SLOTS].meta
+                 = cells[queues[q].order[i].bank][queues[q].order[i].row].meta)
+            : ((arrival_valid & arrival_owner = q & arrival_slot = (queues[q].head_ptr + i) % SLOTS
+                & arrival_word.cell = queues[q].order[i]
+                & arrival_word.meta = cells[queues[q].order[i].bank][queues[q].order[i].row].meta)
+               | (read_busy & read_owner = q & read_slot = (queues[q].head_ptr + i) % SLOTS))))
+    & (i >= queues[q].used -> !queues[q].slot_valid[(queues[q].head_ptr + i) % SLOTS])
   endforall endforall;
 
-invariant "link RAM output is the next cell"
-  read_valid
-    -> (queues[read_queue].count > queues[read_queue].used
-        & read_word.next = queues[read_queue].order[queues[read_queue].used]
-        & read_word.meta = cells[read_word.next.bank][read_word.next.row].meta);
-
-invariant "tail is the last cell"
+invariant "scheduler's head copy matches the head slot"
   forall q: queue_t do
-    queues[q].count > 0 -> queues[q].tail = queues[q].order[queues[q].count - 1]
+    queues[q].head_ready
+      -> (queues[q].slot_valid[queues[q].head_ptr]
+          & queues[q].slot_word[queues[q].head_ptr].meta.sop
+          & queues[q].slot_word[queues[q].head_ptr].meta.length = queues[q].head_length
+          & queues[q].packets > 0)
   endforall;
 
--- The next head is always in flops, so a queue can be granted in the cycle
--- after its last grant and a locked packet never waits.
-invariant "head is ready whenever the queue holds a cell"
+-- Cells lie beyond the ring only while it is full or its refill read is due.
+invariant "cells beyond the ring are being fetched"
   forall q: queue_t do
-    queues[q].count > 0 -> queues[q].used > 0
+    queues[q].rest > 0 -> (queues[q].used = SLOTS | (refill_valid & refill_owner = q))
   endforall;
 
-liveness "every cell can return to the free list"
-  !writer_active & !locked & !read_valid
-  & forall b: bank_t do lwb[b].used = 0 & forall r: row_t do cells[b][r].free endforall endforall;
+-- A complete packet at the head can be granted now, so a queue can be granted
+-- in the cycle after its last grant (review row DR-12), and a locked packet
+-- finds its next cell in flops.
+invariant "complete packet at the head is ready"
+  forall q: queue_t do
+    (queues[q].count > 0 & queues[q].packets > 0
+     & cells[queues[q].order[0].bank][queues[q].order[0].row].meta.sop)
+      -> queues[q].head_ready
+  endforall;
+
+invariant "locked packet has its next cell in flops"
+  lock_active -> queues[lock_queue].slot_valid[queues[lock_queue].head_ptr];
+
