@@ -10,7 +10,7 @@ second reading of the plan against the requirements, and DR-17 from the
 four-state reset simulation.
 
 Test names refer to the testbench's runs (``+test=NAME``) and to the models of
-the queue manager (doc/qmgr_model.rst).
+the queue manager (Queue manager models, in the same folder).
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ gateway port. It takes one 512-bit cell per cycle from the west, stores it in a
 1,024-cell buffer, and sends one cell per cycle to the link layer on the east,
 in an order set by strict priority, ETS groups and deficit-weighted round robin
 (DWRR) under one token-bucket shaper per queue. This note gives what is seen at
-the ports and registers. The plan (doc/plan.rst) gives how it is built.
+the ports and registers. The plan gives how it is built.
 
 ``NUM_QUEUES`` (24 to 40, 32 at the trial) sets the number of queues and of
 classes. Queue and class ids are 6 bits wide at every setting.

@@ -3,7 +3,7 @@ Ooty-EQS plan
 
 Ooty-EQS is implemented flat on ASAP7 at 900 MHz as one level, ``eqs``, with
 the top module ``eqs_top``. What the ports and registers do is given in
-doc/interface.rst. This note gives the units, pipelines, memories, clocks,
+the interface note. This note gives the units, pipelines, memories, clocks,
 floorplan and budgets that build it.
 
 Units
