@@ -53,3 +53,12 @@ Each run has a record beside this file.
      - not run
      - 13,277
      - r04_placement_closed.rst
+   * - R05
+     - global route, 24 queues, propagated clocks
+     - -156.2
+     - -38.1
+     - -72.6 (FF)
+     - 7,063
+     - not run
+     - 15,179
+     - r05_cts_groute.rst
