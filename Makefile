@@ -15,9 +15,10 @@ SIGNOFF_CONFIG := signoff/eqs.toml
 lock:
 	signoff lock
 
-# The testbench runs on the RTL, then its mutants; eight cores keep CI short.
+# The testbench runs on the RTL, with coverage, then its mutants; eight cores
+# keep CI short.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j 4 --out build/signoff/early

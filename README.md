@@ -40,9 +40,11 @@ not routed, and is **not signed off**.
 | scan shift at 100 MHz, func and shift modes | constrained and timed | both modes constrained; shift not timed in layout | |
 | scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, one on `pclk`; a pattern passes through each | R04, `make scan-sim` |
 | no unknown control output after reset | none | none in the four-state run | `make fourstate` |
+| RTL coverage by the bench | 90% of lines and branches | 99.6% of lines, 99.0% of branches | CI `bench` step |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI `bench` step |
 
 Closed: the specification (`doc/`), the queue manager models, the RTL at full
-size, the testbench and reference model, constraints for both modes, the
+size, the testbench and reference model with coverage and mutants, constraints for both modes, the
 floorplan, power grid, scan insertion and placement with setup met at the slow
 corner, and CI on all of it.
 
@@ -52,8 +54,12 @@ Open:
   (queue manager, scheduler, shapers) is about 60,000 of them, because its
   single-cycle grant loop computes the next state for both outcomes of every
   grant. Listed as a miss until the hub is made smaller.
-- Clock tree, routing, GDS, hold, static drop and the whole sign-off run.
-- Coverage and gate-level simulation, which join with the first full pass.
+- Clock tree, routing, GDS, hold, static drop and the whole sign-off run. A
+  first clock tree and global route (run R05, not in CI) met setup and hold
+  after the tree, but at global route the hub's cell density costs 156 ps of
+  setup at SS through clock skew, hold misses by up to 73 ps, and 7,063
+  tracks overflow in the hub.
+- Gate-level simulation, which needs the routed netlist.
 - One mutant in the control draw survives: entry 7 of bank 2's link write
   buffer. The buffer never holds more than 6 entries, because the writer stops
   at 4, so no test can reach it (the check allows it: 19 of 20 caught).
@@ -64,8 +70,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants`
-checks, the four-state reset run, synthesis, floorplan, power grid, scan and
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
+`mutants` checks, the four-state reset run, synthesis, floorplan, power grid, scan and
 placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal placement or an unconnected supply), the project's own
 checks of the layout, a scan shift through every chain of the placed netlist,
