@@ -429,6 +429,13 @@ height, and stays out of the central band, which carries the read data from
 the slice channels to the east band. Its density is 0.70. Fewer queues or a
 smaller scheduler would bring it back to 20% to 80%.
 
+The corridor's traffic from the slices enters west of link macro 0, where
+the link macros block M1 to M4 and only a 14 um gap is left. During
+timing-driven placement the cells between the two fences, from the
+corridor's west edge to link macro 1, are held to half density by a soft
+blockage, which cut global-route overflow from 5,785 to 1,449 tracks (run
+R06). The blockage is removed before detailed placement.
+
 Pass-through
 ~~~~~~~~~~~~
 

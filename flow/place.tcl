@@ -16,8 +16,33 @@ write_def $results/3_1_global.def
 # SCAN CHAINS
 scan_stitch_chains 16 $results/scan_chains.rpt
 
+# HUB ENTRY
+# Between the two fences, from the corridor's west edge to link macro 1, the
+# cells are held to half density during timing-driven placement. The
+# slice-side traffic enters the corridor there and must pass around link
+# macro 0 on M2 and M4, and at full density that area overflowed at global
+# route. The blockage is removed before detailed placement, which would
+# otherwise flag the taps under it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fence_lo [lindex [[$block findRegion u_thru_lo] getBoundaries] 0]
+set fence_hi [lindex [[$block findRegion u_thru_hi] getBoundaries] 0]
+set corridor_x0 [tcl::mathfunc::min {*}[lmap box [[$block findRegion hub] getBoundaries] {$box xMin}]]
+set link_x1 ""
+foreach inst [$block getInsts] {
+  if {[regexp {g_bank\\?\[1\\?\]\.u_link\.u_macro$} [$inst getName]]} {
+    set link_x1 [lindex [$inst getLocation] 0]
+  }
+}
+if {$link_x1 eq ""} {
+  error "no link macro of bank 1"
+}
+set entry_box [lmap value [list $corridor_x0 [$fence_lo yMax] $link_x1 [$fence_hi yMin]] {expr {double($value) / $dbu}}]
+set entry_blockage [create_blockage -region $entry_box -max_density 50]
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $density
+odb::dbBlockage_destroy $entry_blockage
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -62,3 +62,12 @@ Each run has a record beside this file.
      - not run
      - 15,179
      - r05_cts_groute.rst
+   * - R06
+     - global route, 24 queues, hub entry held to half density
+     - -115.1
+     - -56.2
+     - -67.2 (FF)
+     - 1,449
+     - not run
+     - 14,991
+     - r06_hub_density.rst
