@@ -58,7 +58,9 @@ Open:
   first clock tree and global route (run R05, not in CI) met setup and hold
   after the tree, but at global route the hub's cell density costs 156 ps of
   setup at SS through clock skew, hold misses by up to 73 ps, and 7,063
-  tracks overflow in the hub.
+  tracks overflow in the hub. A half-density area at the hub's west entry
+  (run R06) cut the overflow to 1,449 tracks; setup at global route is still
+  -115 ps at SS from clock skew, which the clock tree must fix.
 - Gate-level simulation, which needs the routed netlist.
 - One mutant in the control draw survives: entry 7 of bank 2's link write
   buffer. The buffer never holds more than 6 entries, because the writer stops
