@@ -195,3 +195,10 @@ Failed or not checked
   size are noise.
 - Detailed routing was not run, so the DRC effect of the remaining overflow
   is not known.
+
+CI's own flow at commit ``b24d115`` placed the design with this setting at
++38.1 ps (TNS 0) at SS with ideal clocks: grant loop +64.9 ps, link chase loop
++271.1 ps, data macro read +507.7 ps, SLVT 17.8% of 107,954 cells, and the
+early sign-off check passed its sdc, constrained, exceptions and placement
+checks. ``r06_place.png`` beside this record is that placement, reduced by
+``make picture RUN_PICTURE=runs/r06_place.png``.

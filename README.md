@@ -9,22 +9,22 @@ queue, with per-VL credits and per-priority pause. A 576-bit pass-through bus
 of the neighbour port crosses it from south to north. The block is one flat
 level, `eqs` (top `eqs_top`), on ASAP7 at 900 MHz, with `NUM_QUEUES` = 24.
 
-![Placed layout of run R04](runs/r04_place.png)
+![Placed layout of run R06](runs/r06_place.png)
 
-The picture is the placement of run R04: sixteen data macros in four slice
+The picture is the placement of run R06: sixteen data macros in four slice
 groups, the four link macros in the centre of the hub, and the pass-through
 corridor with its two register fences.
 
 ## Status
 
-The layout figures below come from CI's flow at commit `04b2577` (run R04),
+The layout figures below come from CI's flow at commit `b24d115` (run R06),
 and the bench figures from the bench at the latest commit. The block is placed,
 not routed, and is **not signed off**.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, WNS >= 0 | WNS +44.7 ps, TNS 0 after placement, ideal clocks | R04 |
-| grant loop, link chase loop, SRAM read | one cycle each | +62.8, +310.9, +511.8 ps | R04 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, WNS >= 0 | WNS +38.1 ps, TNS 0 after placement, ideal clocks | R06 |
+| grant loop, link chase loop, SRAM read | one cycle each | +64.9, +271.1, +507.7 ps | R06 |
 | hold at SS and FF | >= 0 | not run (needs the clock tree) | |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
@@ -32,7 +32,7 @@ not routed, and is **not signed off**.
 | `NUM_QUEUES` | 24 to 40 | 24 | R01, R02 |
 | starting utilization | 52% | 52.0% | R04 |
 | outline | about 1.6:1 | 345.0 x 216.0 um die, 1.597:1 | R04 |
-| SLVT share | at most 35% of instances | 17.3% | R04 |
+| SLVT share | at most 35% of instances | 17.8% | R06 |
 | macro area | 23,876.2 um2 | 23,876.2 um2 | R04 |
 | no 256x256 macro in netlist or layout | none | none | R04 |
 | signal layers | M1 to M7 | M2 to M7 set in the flow | R04 |
