@@ -17,6 +17,7 @@ SYNTH_REFERENCE = $(SYNTH) ref --top $(1) $(foreach port,$(2),--remove-port $(po
 # PLACE AND ROUTE
 PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
+PNR_HOOKS := $(TOOLS_DIR)pnr_hooks.tcl
 
 # SIMULATION
 SIM := poppy
