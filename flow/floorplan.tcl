@@ -97,6 +97,10 @@ set target_util 0.52
 set aspect 1.6
 set halo 1.0                     ;# keep-out around every macro
 set channel 16.2                 ;# a 14 um row between two halos, with room for the site grid
+# Macros that stand back to back keep two sites apart. Snapped to the site
+# grid alone, they came 10 to 20 nm apart, which breaks the 72 nm spacing of
+# wide M4 between one macro's supply bars and the other's obstruction.
+set back_gap [expr {2 * $site_w}]
 set hub_fill 0.7                 ;# cell density that the hub region is sized for
 set fence_fill 0.5
 set tap_master TAPCELL_ASAP7_75t_L
@@ -107,8 +111,8 @@ set data_w [expr {double([$data_master getWidth]) / $dbu}]
 set data_h [expr {double([$data_master getHeight]) / $dbu}]
 set link_w [expr {double([$link_master getWidth]) / $dbu}]
 set link_h [expr {double([$link_master getHeight]) / $dbu}]
-set group_w [expr {2 * $data_w + $channel}]
-set link_row_w [expr {2 * (2 * $link_w + $channel)}]
+set group_w [expr {2 * $data_w + $channel + $back_gap}]
+set link_row_w [expr {2 * (2 * $link_w + $channel) + $back_gap}]
 set link_room [expr {4 * ($link_w + 2 * $halo) * ($link_h + 2 * $halo)}]
 set fence_room [expr {($thru_area(u_thru_lo) + $thru_area(u_thru_hi)) / $fence_fill}]
 set hub_need [expr {$hub_area / $hub_fill + $link_room + $fence_room}]
@@ -189,7 +193,7 @@ foreach pass {1 2} {
       set x [snap_up [expr {$corridor_x0 + ($corridor_w - $link_row_w) / 2}] $core_x0 $site_w]
       for {set bank 0} {$bank < 4} {incr bank} {
         set link_x($bank) $x
-        set gap [expr {$bank % 2 == 0 ? $channel : 0}]
+        set gap [expr {$bank % 2 == 0 ? $channel : $back_gap}]
         set x [snap_up [expr {$x + $link_w + $gap}] $core_x0 $site_w]
       }
       set x [expr {max($x, $corridor_x1)}]
@@ -197,7 +201,7 @@ foreach pass {1 2} {
     }
     set left_x($slice) $x
     set right_x($slice) [snap_up [expr {$x + $data_w + $channel}] $core_x0 $site_w]
-    set x [snap_up [expr {$right_x($slice) + $data_w}] $core_x0 $site_w]
+    set x [snap_up [expr {$right_x($slice) + $data_w + $back_gap}] $core_x0 $site_w]
     if {$slice == 1} {
       set corridor_x0 $x
     }

@@ -3,65 +3,51 @@ set results $::env(RESULTS)
 set ::env(PNR_DB) $results/4_cts.odb
 set ::env(PNR_CORNERS) "ss ff"
 source $flow_dir/setup.tcl
+source $flow_dir/reports.tcl
+
+read_constraints_with_tree
 
 # GLOBAL ROUTE
 # Signals on M2 to M7 and clocks on M4 to M7, as setup.tcl sets them. A
-# quarter of each layer is held back for what detailed routing needs around
-# pins and vias. The route is kept even with overflow, so that the congestion
-# report shows where it lies.
-set_global_routing_layer_adjustment $signal_layers 0.25
-with_output_to_variable route_messages {
-  global_route -congestion_report_file $results/5_1_grt_congestion.rpt -allow_congestion -verbose
+# quarter of M2 and M3 is held back for what detailed routing needs around
+# the cells' pins, and 15% of the layers above, which carry no pins but the
+# macros'. The route is kept even with overflow, so that the congestion report
+# shows where it lies.
+proc route_globally {report} {
+  with_output_to_variable messages {
+    global_route -congestion_report_file $report -allow_congestion -verbose
+  }
+  puts -nonewline $messages
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+    error "global route printed no overflow total"
+  }
+  return $overflow
 }
-puts -nonewline $route_messages
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
+set first_overflow [route_globally $results/5_1_grt_first_congestion.rpt]
+estimate_parasitics -global_routing
+set before_repair [slack_figures]
+puts "groute: before repair, overflow $first_overflow\n[join $before_repair \n]"
 
-set overflow ""
-regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow
-if {$overflow eq ""} {
-  error "global route printed no overflow total"
-}
+# REPAIR ON GLOBAL ROUTES
+# The same steps as after the tree, on the routed wires. Hold keeps a few
+# picoseconds in hand for the coupling that extraction adds.
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
 
+# SECOND ROUTE
+# The repair moved and added cells, so every net is routed again.
+set overflow [route_globally $results/5_1_grt_congestion.rpt]
 write_db $results/5_1_grt.odb
 
-# TIMING ON GLOBAL ROUTES
-# The port budgets count from the mean clock arrival, which the routes move,
-# so the constraints are read again with the tree built.
-set ::clock_tree_built 1
+# REPORTS
 estimate_parasitics -global_routing
-with_output_to_variable sdc_messages { read_sdc $sdc_file }
-puts -nonewline $sdc_messages
-if {[regexp -line {^.*(not found|does nothing).*$} $sdc_messages unmatched]} {
-  error "constraint matches nothing: $unmatched"
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-
-set timing [open $results/5_1_grt_timing.rpt w]
-set figures {}
-foreach corner $corners {
-  lappend figures \
-    [format "%s setup_wns_ps %.1f" $corner [sta::worst_slack -max -scene $corner]] \
-    [format "%s setup_tns_ns %.1f" $corner [expr {[sta::total_negative_slack -max -scene $corner] / 1000.0}]] \
-    [format "%s hold_wns_ps %.1f" $corner [sta::worst_slack -min -scene $corner]] \
-    [format "%s hold_tns_ns %.1f" $corner [expr {[sta::total_negative_slack -min -scene $corner] / 1000.0}]]
-}
-puts $timing [join $figures \n]
-foreach corner $corners {
-  with_output_to_variable text {
-    report_clock_skew -setup -corner $corner -digits 1
-    report_clock_skew -hold -corner $corner -digits 1
-    report_clock_latency -corner $corner -digits 1
-    report_checks -path_delay max -corner $corner -group_path_count 10 -format end -digits 1
-    report_checks -path_delay max -corner $corner -digits 1 -fields {fanout cap slew}
-    report_checks -path_delay min -corner $corner -group_path_count 10 -format end -digits 1
-    report_checks -path_delay min -corner $corner -digits 1 -fields {fanout cap slew}
-  }
-  puts $timing "\nCORNER $corner\n$text"
-}
-close $timing
-
-set report [open $results/5_1_grt.rpt w]
-puts $report "overflow $overflow"
-puts $report [join $figures \n]
-close $report
+set clock_figures [write_clock_report $results/5_1_grt_clock.rpt]
+write_timing_report $results/5_1_grt_timing.rpt $before_repair
+write_figures $results/5_1_grt.rpt [list overflow $overflow first_overflow $first_overflow {*}$clock_figures]
 exit

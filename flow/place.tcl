@@ -3,6 +3,7 @@ set results $::env(RESULTS)
 set ::env(PNR_DB) $results/2_floorplan.odb
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/reports.tcl
 
 # FIRST GLOBAL PLACEMENT
 # Wire length only, to give the scan chains their order. Utilization is judged
@@ -40,17 +41,58 @@ if {$link_x1 eq ""} {
 set entry_box [lmap value [list $corridor_x0 [$fence_lo yMax] $link_x1 [$fence_hi yMin]] {expr {double($value) / $dbu}}]
 set entry_blockage [create_blockage -region $entry_box -max_density 50]
 
+# LINK MACRO PINS
+# The link macros stand back to back in the hub, each with its pins on one
+# edge, and the cells packed against those edges left no horizontal tracks
+# into the pins at global route. A strip of 4 um along each pin edge is held
+# to half density during timing-driven placement and released with the hub
+# entry.
+set pin_blockages {}
+foreach inst [$block getInsts] {
+  if {![regexp {u_link\.u_macro$} [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin_box [$iterm getBBox]
+      incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      incr pins
+    }
+  }
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$pin_x / $pins < $center_x} {
+    set strip [list [expr {[$box xMin] - 4 * $dbu}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + 4 * $dbu}] [$box yMax]]
+  }
+  lappend pin_blockages [create_blockage -region [lmap value $strip {expr {double($value) / $dbu}}] -max_density 50]
+}
+if {[llength $pin_blockages] != 4} {
+  error "found [llength $pin_blockages] link macros, not 4"
+}
+
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -skip_initial_place -density $density
+# Routability-driven as well, since the hub's north-west corner above the
+# upper fence still overflowed at global route with the hub entry at half
+# density (141 tracks, against 61 with this option).
+global_placement -timing_driven -routability_driven -skip_initial_place -density $density
 odb::dbBlockage_destroy $entry_blockage
+foreach blockage $pin_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 repair_design
+join_regions
 detailed_placement
 
 # SETUP REPAIR
 # Sizing, buffering and threshold swaps at the slow corner, on placement
 # wires. The SLVT share is held to its limit by the project's own check.
 repair_timing -setup -setup_margin 0
+join_regions
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -64,17 +106,6 @@ write_def $results/3_place.def
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
 set timing [open $results/3_place_timing.rpt w]
-proc report_group {channel title from to} {
-  puts $channel "\n$title"
-  if {[llength $from] == 0 || [llength $to] == 0} {
-    puts $channel "no such path"
-    return
-  }
-  with_output_to_variable text {
-    report_checks -path_delay max -from $from -to $to -format full -digits 1 -fields {fanout cap slew}
-  }
-  puts $channel $text
-}
 puts $timing [format "wns_ps %.1f" [sta::worst_slack -max]]
 puts $timing [format "tns_ps %.1f" [sta::total_negative_slack -max]]
 with_output_to_variable text {
@@ -84,13 +115,7 @@ with_output_to_variable text {
 }
 puts $timing $text
 
-set hub_registers [get_cells -quiet -filter "is_sequential" {u_sched.* u_qmgr.* u_shaper.*}]
-report_group $timing "GRANT LOOP" [get_cells -quiet -filter "is_sequential" u_sched.*] [get_cells -quiet -filter "is_sequential" u_sched.*]
-set link_macros [get_cells -quiet {u_buffer.g_bank*.u_link.u_macro}]
-report_group $timing "LINK CHASE LOOP" $link_macros $link_macros
-set data_macros [get_cells -quiet {u_buffer.g_bank*.g_slice*.u_data.u_macro}]
-report_group $timing "DATA MACRO READ" $data_macros [all_registers -edge_triggered]
-report_group $timing "LINK MACRO READ" $link_macros $hub_registers
+write_path_groups $timing
 close $timing
 check_setup -verbose > $results/3_place_checks.rpt
 
@@ -109,18 +134,10 @@ if {$findings ne ""} {
 write_verilog -remove_cells {TAPCELL*} $results/3_place.v
 
 # HUB AREA
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set hub_area 0.0
-set hub_cells 0
-foreach inst [[$block findGroup hub] getInsts] {
-  set master [$inst getMaster]
-  set hub_area [expr {$hub_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  incr hub_cells
-}
 set report [open $results/3_place.rpt w]
-puts $report [format "hub_cells %d" $hub_cells]
-puts $report [format "hub_cell_area_um2 %.1f" $hub_area]
+foreach {name value} [hub_figures] {
+  puts $report "$name $value"
+}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
     puts $report [format "region %s %.2f %.2f %.2f %.2f" [$region getName] \

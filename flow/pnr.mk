@@ -10,10 +10,12 @@ PNR_SDC ?= constraints/eqs_func.sdc
 PYTHON ?= python3
 IMAGE_TOOL ?= openroad
 
-PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS)
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+  $(if $(PNR_HOOKS),PNR_HOOKS=$(PNR_HOOKS))
+SETUP_INPUTS = flow/setup.tcl $(PNR_HOOKS)
 
-FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_INPUTS = $(PNR_DIR)/2_floorplan.key $(PNR_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl flow/image.tcl
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(SETUP_INPUTS) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS = $(PNR_DIR)/2_floorplan.key $(PNR_SDC) $(SETUP_INPUTS) flow/scan.tcl flow/reports.tcl flow/place.tcl flow/image.tcl
 
 # $(1) stage, $(2) inputs, $(3) script, $(4) commands after the script
 define pnr_stage
@@ -44,8 +46,8 @@ place: floorplan
 	  test -s $(PNR_DIR)/place.png || exit 1;)
 
 # CLOCK TREE AND GLOBAL ROUTE
-CTS_INPUTS = $(PNR_DIR)/3_place.key $(PNR_SDC) flow/setup.tcl flow/cts.tcl
-GROUTE_INPUTS = $(PNR_DIR)/4_cts.key $(PNR_SDC) flow/setup.tcl flow/groute.tcl
+CTS_INPUTS = $(PNR_DIR)/3_place.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/cts.tcl
+GROUTE_INPUTS = $(PNR_DIR)/4_cts.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/groute.tcl
 
 .PHONY: cts groute
 cts: place
@@ -53,6 +55,17 @@ cts: place
 
 groute: cts
 	$(call pnr_stage,5_1_grt,$(GROUTE_INPUTS),flow/groute.tcl,)
+
+# DETAILED ROUTE AND FILL
+ROUTE_INPUTS = $(PNR_DIR)/5_1_grt.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/route.tcl
+FINAL_INPUTS = $(PNR_DIR)/5_2_route.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/final.tcl
+
+.PHONY: route final
+route: groute
+	$(call pnr_stage,5_2_route,$(ROUTE_INPUTS),flow/route.tcl,)
+
+final: route
+	$(call pnr_stage,6_final,$(FINAL_INPUTS),flow/final.tcl,)
 
 # CHECKS
 .PHONY: check-no-256x256 check-floorplan check-vt check-scripts-selftest
@@ -79,6 +92,10 @@ check-scripts-selftest:
 	  test $$? -eq 1 && grep -q "is 1.000:1, not 1.6:1" $(PNR_DIR)-selftest.log \
 	  && grep -q "signal routing layers M2-M9" $(PNR_DIR)-selftest.log \
 	  || { echo "check_floorplan passed a square outline or signals on M9"; exit 1; }
+	@$(GDS_PYTHON) flow/gds.py $(CHECK_CASES)/missing_layout.def $(PNR_DIR)-selftest.gds > $(PNR_DIR)-selftest.log 2>&1; \
+	  test $$? -eq 1 && grep -q "no layout for 1 of the DEF's masters: fakeram7_256x256" $(PNR_DIR)-selftest.log \
+	  && grep -q "via VIA23_stale is defined in neither" $(PNR_DIR)-selftest.log \
+	  || { echo "gds.py passed a master with no layout or an undefined via"; exit 1; }
 	@echo "check scripts fail on their bad inputs"
 
 # RUN PICTURE

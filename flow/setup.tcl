@@ -75,10 +75,21 @@ if {[info exists ::env(PNR_DB)]} {
 # CONSTRAINTS
 # A name in the constraints that matches nothing, or an exception with an
 # empty list, stops the flow: such a line would silently time less.
-with_output_to_variable sdc_messages { read_sdc $sdc_file }
-puts -nonewline $sdc_messages
-if {[regexp -line {^.*(not found|does nothing).*$} $sdc_messages unmatched]} {
-  error "constraint matches nothing: $unmatched"
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc $::sdc_file }
+  puts -nonewline $messages
+  if {[regexp -line {^.*(not found|does nothing).*$} $messages unmatched]} {
+    error "constraint matches nothing: $unmatched"
+  }
+}
+read_constraints
+
+# Once the tree is built, the constraints are read again so that the port
+# delays count from the registers' mean clock arrival at each corner.
+proc read_constraints_with_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
 }
 
 # PARASITICS
@@ -87,6 +98,17 @@ if {[regexp -line {^.*(not found|does nothing).*$} $sdc_messages unmatched]} {
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+
+# ROUTER HOOKS
+# Settings and steps that only the installed router has are kept apart, so
+# that the flow still runs without them. The hooks also load the extraction
+# rules, so that wire estimates foretell the extracted wires. Without them the
+# clock tree was balanced on wire values that global routing then raised by up
+# to 55 ps on the long branches.
+set cts_extra_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 # ROUTING LAYERS
 # Signals stay on M7 and below, so M8 and M9 carry only the grid. The floorplan
@@ -99,3 +121,60 @@ if {[info exists ::env(PNR_DB)]} {
 
 # CELL CHOICE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
+
+# REGIONS
+# Buffers that placement's repair adds belong to no group, and legalization
+# moves such cells out of every region. Before each legalization in placement,
+# every new cell joins the group of the region in which it stands.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] in {FIRM FIXED COVER LOCKED}} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 group
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_regions: $joined cells joined the group of their region"
+  return $joined
+}
+
+# After placement the regions are removed, and their boxes are kept as
+# properties of the block for the reports.
+proc release_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    odb::dbStringProperty_create $block "region_[$region getName]" $boxes
+  }
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+

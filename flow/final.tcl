@@ -1,0 +1,34 @@
+set flow_dir [file dirname [info script]]
+set results $::env(RESULTS)
+set ::env(PNR_DB) $results/5_2_route.odb
+set ::env(PNR_CORNERS) "ss ff"
+source $flow_dir/setup.tcl
+source $flow_dir/reports.tcl
+
+read_constraints_with_tree
+
+# FILL
+# Every gap in the rows gets a filler, so that wells and rails run unbroken.
+# Decap cells are left out, because placed after routing they can break the
+# spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# HAND-OFF FILES
+# Taps and fillers have no function and no Liberty view, so the netlist
+# leaves them out.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/6_final.spef
+set clock_figures [write_clock_report $results/6_final_clock.rpt]
+write_timing_report $results/6_final_timing.rpt [slack_figures]
+set timing [open $results/6_final_paths.rpt w]
+write_path_groups $timing
+close $timing
+write_figures $results/6_final.rpt [list {*}$clock_figures {*}[hub_figures]]
+exit
