@@ -106,3 +106,31 @@ RUN_PICTURE ?= runs/r04_place.png
 picture: place
 	@command -v convert >/dev/null || { apt-get update && apt-get install -y imagemagick; }
 	convert $(PNR_DIR)/place.png -resize 800x $(RUN_PICTURE)
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell layouts. The stream runs
+# again only when the DEF or the script changes.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_INPUTS = $(PNR_DIR)/6_final.def flow/gds.py
+
+.PHONY: gds final-picture
+gds:
+	@for input in $(GDS_INPUTS); do test -f $$input || { echo "gds: $$input is missing"; exit 1; }; done
+	@key=$$(cat $(GDS_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(PNR_DIR)/6_final.gds ] && [ "$$key" = "$$(cat $(PNR_DIR)/6_final_gds.key 2>/dev/null)" ]; then \
+	  echo "gds: inputs unchanged"; \
+	else \
+	  rm -f $(PNR_DIR)/6_final_gds.key; \
+	  echo "gds: streaming, log in $(PNR_DIR)/6_final_gds.log"; \
+	  $(GDS_PYTHON) flow/gds.py $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds > $(PNR_DIR)/6_final_gds.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/6_final_gds.log; exit 1; }; \
+	  echo $$key > $(PNR_DIR)/6_final_gds.key; \
+	fi
+
+final-picture:
+	@test -f $(PNR_DIR)/6_final.def || { echo "final-picture: $(PNR_DIR)/6_final.def is missing"; exit 1; }
+	@rm -f $(PNR_DIR)/final.png
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/6_final.def IMAGE_FILE=$(abspath $(PNR_DIR))/final.png \
+	  $(IMAGE_TOOL) -no_splash -exit flow/image.tcl > $(PNR_DIR)/final_image.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/final_image.log; exit 1; }
+	@test -s $(PNR_DIR)/final.png || { echo "final-picture: no picture, log in $(PNR_DIR)/final_image.log"; exit 1; }
