@@ -23,6 +23,34 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j 4 --out build/signoff/early
 
+# SIGN-OFF
+# The level from the RTL to GDS, then the sign-off command and the project's
+# own scripts on the final layout. Every step runs even if one before it
+# failed, and the last line counts them. Outside CI.
+SIGNOFF_STEPS := fourstate scan-sim-final check-no-256x256-final check-floorplan check-vt-final signoff-run
+.PHONY: signoff signoff-run scan-sim-final check-no-256x256-final check-vt-final
+signoff:
+	$(MAKE) --no-print-directory synth final gds final-picture
+	@failed=0; passed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_DIR=build/scan_final
+
+check-no-256x256-final:
+	$(PYTHON) scripts/check_no_256x256.py $(PNR_NETLIST) $(PNR_DIR)/6_final.def
+
+check-vt-final:
+	$(PYTHON) scripts/check_vt.py $(PNR_DIR)/6_final.def
+
 # MODELS
 .PHONY: model
 model:

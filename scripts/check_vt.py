@@ -7,6 +7,8 @@ import sys
 
 LIMIT_PCT = 35.0
 CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(L|SL|R|SRAM)$")
+# Taps, fillers and decaps have no logic, so they do not count as instances.
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def main():
@@ -22,6 +24,8 @@ def main():
         masters = re.findall(r"^\s*(\S+_ASAP7_75t_\w+)\s", text, re.M)
     counts = {}
     for master in masters:
+        if PHYSICAL.match(master):
+            continue
         match = CELL.match(master)
         if match:
             counts[match.group(1)] = counts.get(match.group(1), 0) + 1
