@@ -539,6 +539,40 @@ limit. Denser M7 straps help most, because they add M6 to M7 vias near every
 cell. Narrow M7 straps at the shorter pitch take about half the M7 tracks that
 wide ones would, and M8 and M9 carry no signals.
 
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hub region and the two pass-through fences hold their cells during
+placement only. Before the clock tree they are removed, because the router
+places every cell that the tree builder or a repair adds outside any region.
+With them in place the leaf buffers of the hub and the fences stood up to
+45 um from their registers, and the tree of ``clk`` had 96 ps of skew; without
+them it has 26 ps.
+
+- ``clk`` and ``pclk`` each get one tree of BUFx4 to BUFx16f, with no skew
+  spent on timing, so that the registers on port paths stay near the mean
+  arrival that the port budgets count from. Leaf clusters take at most 24
+  sinks within 30 um, and the slew aim at SS is 40 ps, so that the clock pins
+  stay within 60 ps at TT.
+- The macros' clock pins stay on the register tree and are balanced with the
+  registers around them.
+- The clock gates may be sized from ICGx2 to ICGx5 in this stage alone.
+- The constraints are read again once the tree is built, so that port delays
+  count from the registers' mean arrival at each corner.
+- Setup is repaired at SS and hold at SS and FF, after the tree on placement
+  wires and again on the global routes, and once more on extracted wires
+  after detailed routing.
+- Wire estimates at every stage use the kit's extraction rules. With the
+  kit's per-layer values alone, global routing raised the long branches of the
+  tree by up to 55 ps over what the tree builder had balanced.
+
+Global routing holds back 25% of M2 and M3, where the cells' pins are, and 15%
+of M4 to M7. Detailed routing starts only from a global route without
+overflow. The kit's technology LEF has no antenna rules, so no diodes are
+inserted. After routing, every gap in the rows gets a filler cell. Decap cells
+are not used, because placed after routing they can break the spacing to
+wires.
+
 Scan
 ~~~~
 
