@@ -8,10 +8,11 @@ source $flow_dir/reports.tcl
 read_constraints_with_tree
 
 # FILL
-# Every gap in the rows gets a filler, so that wells and rails run unbroken.
+# Every gap in the rows gets a filler of its neighbours' threshold voltage, so
+# that wells, implants and rails run unbroken.
 # Decap cells are left out, because placed after routing they can break the
 # spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -23,8 +24,10 @@ write_def $results/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 
 # EXTRACTED TIMING
+# The timer takes the extracted wires from the hand-off SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 set clock_figures [write_clock_report $results/6_final_clock.rpt]
 write_timing_report $results/6_final_timing.rpt [slack_figures]
 set timing [open $results/6_final_paths.rpt w]

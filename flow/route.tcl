@@ -38,7 +38,10 @@ write_db $results/5_2_route.odb
 write_def $results/5_2_route.def
 
 # REPORTS
+# The timer takes the extracted wires from a SPEF file.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/5_2_route.spef
+read_spef $results/5_2_route.spef
 set clock_figures [write_clock_report $results/5_2_route_clock.rpt]
 write_timing_report $results/5_2_route_timing.rpt [slack_figures]
 set violations 0
