@@ -71,3 +71,12 @@ Each run has a record beside this file.
      - not run
      - 14,991
      - r06_hub_density.rst
+   * - R07
+     - routed and filled to GDS, 24 queues, extracted wires
+     - +17.0
+     - 0
+     - +5.2 (FF)
+     - 58 at global route
+     - 0 router markers
+     - 15,169
+     - r07_routed.rst
