@@ -39,7 +39,8 @@ the queue manager (Queue manager models, in the same folder).
        macro's input register is the loop register. Grant to first beat is 5
        cycles at the ports.
      - ``grant_to_beat_cycles`` and ``out_rate_pct`` in the workload run.
-       Placed slack of the chase loop in the run record.
+       Placed and routed slack of the chase loop in run R07 (+299.3 and
+       +238.2 ps at SS).
    * - DR-3
      - high
      - Two queues on a VL with one packet's credit. Counters at the east edge
@@ -102,8 +103,9 @@ the queue manager (Queue manager models, in the same folder).
      - The hub fills the corridor from about 20% to 80% of the core height,
        straddling the two pass-through fences, with the link RAMs at its
        centre.
-     - Placement run: the hub's region, its cell area and the slack of the
-       grant and chase loops, in the run record.
+     - Run R07: the hub's region, its cells (64,727 of 8,971 um2 placed,
+       67,535 of 9,188 um2 routed) and the slack of the grant and chase
+       loops, placed and routed.
    * - DR-10
      - medium
      - ``cells = 100000`` in the limits lets synthesis reach 150,000 cells.

@@ -66,6 +66,16 @@ what = "unread_input"
 names = ["apb_pprot"]
 reason = "protection attributes carry no meaning for this slave; every access is allowed"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field above bit 15; the interface note's register map has unused bits read 0 and writes to them ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["in_sb[30]", "in_sb[31]", "in_sb[32]", "in_sb[33]", "in_sb[34]", "in_sb[35]", "in_sb[36]", "in_sb[37]", "in_sb[38]", "in_sb[39]", "in_sb[40]", "in_sb[41]", "in_sb[42]", "in_sb[43]", "in_sb[44]", "in_sb[45]", "in_sb[46]", "in_sb[47]", "in_sb[48]", "in_sb[49]", "in_sb[50]", "in_sb[51]", "in_sb[52]", "in_sb[53]", "in_sb[54]", "in_sb[55]", "in_sb[56]", "in_sb[57]", "in_sb[58]", "in_sb[59]", "in_sb[60]", "in_sb[61]", "in_sb[62]", "in_sb[63]"]
+reason = "ingress sideband bits 63:30 are ignored by the interface note's sideband format"
+
 # Scan ports have no function in func, where scan_en is held at 0. They still
 # carry a small budget, so the first flip-flop of each chain and each scan
 # output stay timed in that mode.
