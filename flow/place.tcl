@@ -83,6 +83,11 @@ odb::dbBlockage_destroy $entry_blockage
 foreach blockage $pin_blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the block's
+# port timing does not hang on the logic behind it.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 join_regions
