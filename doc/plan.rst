@@ -587,3 +587,13 @@ flip-flop. No chain ends on the first stage of a synchronizer, that is on a
 register whose D comes from ``rst_n``, ``presetn`` or a register of the other
 clock. At the first synthesis the ``clk`` chains hold 1,118 or 1,119
 flip-flops and the ``pclk`` chain 72.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The routed
+run R07 and the whole sign-off run R08 called for no change to it: their
+findings were settled in the flow (port buffers, macro spacing) and in the
+sign-off configuration (unread inputs that this specification ignores). From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.

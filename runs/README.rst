@@ -80,3 +80,12 @@ Each run has a record beside this file.
      - 0 router markers
      - 15,169
      - r07_routed.rst
+   * - R08
+     - routed, filled, GDS, whole sign-off run, port buffers
+     - +23.6 (sign-off)
+     - 0
+     - +1.5 (FF, sign-off)
+     - 74 at global route
+     - 0 router markers; deck 354 in 2 rules
+     - 15,497
+     - r08_signoff.rst
