@@ -4,7 +4,7 @@ R08: first whole sign-off run
 R08 is R07's flow with a buffer on every port, rebuilt from commit
 ``7d4976e`` (``make final gds``, 8 threads, about 10 minutes), and the first
 whole ``signoff run`` on the routed and filled layout, in both modes and at
-every corner (``-j 4``, started at 05:56 and still running after 110 minutes). The project's own scripts ran on the same
+every corner (``-j 4``, over 140 minutes). The project's own scripts ran on the same
 layout.
 
 Cause and fix
@@ -52,9 +52,15 @@ Sign-off summary
        too are not judged
    * - antenna, frozen, rebuilt
      - not applicable (no antenna rules in the kit, nothing frozen or listed)
-   * - clocks, routing, sdc, constrained, exceptions, mutants, goals, faults,
-       levels, record
-     - not yet reported when this record was written; see the README
+   * - mutants
+     - pass, 30 of 30 and 19 of 20 in control (survivor 97 as before)
+   * - sdc, exceptions, constrained, clocks
+     - error: the audit of ``func`` at SS did not finish within the 60 minute
+       time-out (8,442 s into the run); ``patience = 3`` is set for the next
+       run
+   * - routing, goals, faults, levels, record
+     - still running when this record was written; the router itself ended
+       with no marker
 
 From ``build/signoff/eqs`` (report lines):
 
@@ -130,6 +136,10 @@ Not checked or failed
   does not exist yet. The DRC markers sit where router wires end at the link
   macros' M4 pins, and need the deck's M4 spacing and width at those pins.
 - DRC ran on a fifth of the die's windows, as the command draws them.
+- The audit behind ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` ran
+  out of time on the routed layout, whose 1.15 million instances are mostly
+  one-site fillers. Those four checks were not judged on this layout. The
+  ``sdc`` check passed on the placed DEF in CI's early run.
 - The macros' timing views are typical only, so paths through them are
   estimates, and power and IR drop count the macros at the specification's
   figures.

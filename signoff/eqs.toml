@@ -1,5 +1,9 @@
 include = "signoff/eqs.limits.toml"
 design = "design.json"
+# The audit of func at SS (sdc, exceptions, constrained, clocks) ran past
+# the 60 minute time-out on the routed layout of 1.15 million instances,
+# fillers included.
+patience = 3
 
 [files]
 synth = "build/synth/eqs_top.v"

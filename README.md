@@ -29,8 +29,8 @@ at the latest commit. The block is routed and is **not signed off**: the items i
 | hold at SS and FF | >= 0 | sign-off +16.9 ps at SS, +1.5 ps at FF, both modes; the flow's own extraction +20.2 ps (SS), +3.1 ps (FF) | R08 |
 | modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.5 ns, hold as in `func` | R08 |
 | grant loop, link chase loop, SRAM read | one cycle each | routed +14.3, +242.9, +469.6 ps (placed +67.6, +250.1, +491.6 ps) | R08 |
-| clock-pin slew at TT | at most 60 ps | the flow's own figure: at most 57.7 ps at SS, so lower at TT; sign-off `clocks` SO_CLOCKS | R08 |
-| registers on port paths | near the mean clock arrival | the flow's own figure: within 26.4 ps of the mean at SS and FF; sign-off `clocks` SO_CLOCKS | R08 |
+| clock-pin slew at TT | at most 60 ps | the flow's own figure: at most 57.7 ps at SS, so lower at TT; sign-off `clocks` not judged (its audit ran out of time) | R08 |
+| registers on port paths | near the mean clock arrival | the flow's own figure: within 26.4 ps of the mean at SS and FF; sign-off `clocks` not judged | R08 |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
 | size | about 50,000 instances | 86,848 instances at synthesis (open) | R02, R04 |
@@ -61,7 +61,9 @@ Open:
   the 0.32 ns slew limit at SS and two ports whose buffers the later repairs
   took out (`electrical`); two rules of the kit's DRC deck that stock blocks
   do not break, M4 spacing and width at the link macros' M4 pin edges
-  (`drc`); and `record`, since this is the first whole run. The `electrical`
+  (`drc`); the audit behind `sdc`, `exceptions`, `constrained` and `clocks`,
+  which ran past its 60 minute time-out on the routed layout (`patience = 3`
+  is set for the next run); and `record`, since this is the first whole run. The `electrical`
   items are for an ECO stage on the routed database, and the DRC markers
   need the deck's M4 rules at those pins, which the router's technology rules
   lack.
@@ -111,7 +113,7 @@ and `make model` for the Murphi models of the queue manager (outside CI).
 rebuilds the level from the RTL to GDS (about 10 minutes on 8 threads), then
 runs the four-state reset run, the scan shift through every chain of the final
 netlist, the macro and threshold checks on the final layout and a whole
-`signoff run` (about 90 minutes, up to 20 GB). It runs outside CI, and prints
+`signoff run` (over two hours, up to 20 GB). It runs outside CI, and prints
 how many of these steps passed.
 
 The project needs the installed tools named in `tools/README.rst`, the ASAP7
