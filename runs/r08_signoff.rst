@@ -4,7 +4,7 @@ R08: first whole sign-off run
 R08 is R07's flow with a buffer on every port, rebuilt from commit
 ``7d4976e`` (``make final gds``, 8 threads, about 10 minutes), and the first
 whole ``signoff run`` on the routed and filled layout, in both modes and at
-every corner (``-j 4``, over 140 minutes). The project's own scripts ran on the same
+every corner (``-j 4``, 9,621 s; verdict SIGNOFF FAIL, with every failed check in ``signoff/pending``; power 137.75 mW). The project's own scripts ran on the same
 layout.
 
 Cause and fix
@@ -58,9 +58,12 @@ Sign-off summary
      - error: the audit of ``func`` at SS did not finish within the 60 minute
        time-out (8,442 s into the run); ``patience = 3`` is set for the next
        run
-   * - routing, goals, faults, levels, record
-     - still running when this record was written; the router itself ended
-       with no marker
+   * - routing, goals
+     - pass (routing 5 of 5, no opens, shorts or markers; goals 5 of 5)
+   * - faults, levels
+     - not applicable (no fault listed, no hardened block)
+   * - record
+     - error: ``runs/signoff.csv`` has no row yet
 
 From ``build/signoff/eqs`` (report lines):
 
