@@ -2,7 +2,7 @@
 # The flow's last netlist is proved equal to the RTL in two steps: the RTL against the
 # synthesized netlist, with the synthesis stages as hints, and that netlist against the last one,
 # register by register. The layout's fragment points EQUIV_NETLIST at its own netlist.
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR := build/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_CLOCKS := clk pclk
@@ -37,19 +37,19 @@ define equiv_run
 		$(2) > $$run/job.yaml; \
 	proved=$$(cat $$run/in/*.v $$run/job.yaml | sha256sum); \
 	if [ -f $$run/pass.sha256 ] && [ "$$proved" = "$$(cat $$run/pass.sha256)" ]; then \
-		echo "eqcheck: $(1) passed before, unchanged"; exit 0; \
+		echo "equiv: $(1) passed before, unchanged"; exit 0; \
 	fi; \
 	rm -f $$run/pass.sha256; \
 	status=0; \
-	(cd $$run && $(EQUIV_RUN) job.yaml > eqcheck.out 2>&1) || status=$$?; \
-	grep -h "Verdict" $$run/eqcheck.out || tail -5 $$run/eqcheck.out; \
-	test $$status -eq 0 || { echo "eqcheck: $(1) failed with exit $$status"; exit 1; }; \
+	(cd $$run && $(EQUIV_RUN) job.yaml > equiv.out 2>&1) || status=$$?; \
+	grep -h "Verdict" $$run/equiv.out || tail -5 $$run/equiv.out; \
+	test $$status -eq 0 || { echo "equiv: $(1) failed with exit $$status"; exit 1; }; \
 	echo "$$proved" > $$run/pass.sha256
 endef
 
 # REFERENCE
 $(EQUIV_DIR)/reference.sha256: FORCE
-	@test -n "$(SYNTH_FILES)" || { echo "eqcheck: no RTL files (is $(DESIGN_JSON) there?)"; exit 1; }
+	@test -n "$(SYNTH_FILES)" || { echo "equiv: no RTL files (is $(DESIGN_JSON) there?)"; exit 1; }
 	@mkdir -p $(EQUIV_DIR)/rtl/in
 	@{ echo "$(EQUIV_ENV)" | sha256sum; sha256sum $(SYNTH_FILES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(TOOLS_DIR)tools.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -60,20 +60,20 @@ $(EQUIV_DIR)/rtl/in/ref.v: $(EQUIV_DIR)/reference.sha256
 		|| { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
 # RTL AGAINST SYNTHESIS
-.PHONY: eqcheck eqcheck-rtl eqcheck-gates
-eqcheck-rtl: $(EQUIV_DIR)/rtl/in/ref.v $(SYNTH_NETLIST)
-	@echo "eqcheck: RTL against $(SYNTH_NETLIST)"
+.PHONY: equiv equiv-rtl equiv-gates
+equiv-rtl: $(EQUIV_DIR)/rtl/in/ref.v $(SYNTH_NETLIST)
+	@echo "equiv: RTL against $(SYNTH_NETLIST)"
 	@$(call EQUIV_DROP,$(SYNTH_NETLIST),$(EQUIV_DIR)/rtl/in/net.v)
 	@rm -rf $(EQUIV_DIR)/rtl/in/stages
 	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/rtl/in/stages
 	$(call equiv_run,$(EQUIV_DIR)/rtl,$(EQUIV_RTL_JOB))
 
 # SYNTHESIS AGAINST THE LAST NETLIST
-eqcheck-gates: eqcheck-rtl $(EQUIV_NETLIST)
-	@echo "eqcheck: $(SYNTH_NETLIST) against $(EQUIV_NETLIST)"
+equiv-gates: equiv-rtl $(EQUIV_NETLIST)
+	@echo "equiv: $(SYNTH_NETLIST) against $(EQUIV_NETLIST)"
 	@mkdir -p $(EQUIV_DIR)/gates/in
 	@$(call EQUIV_DROP,$(SYNTH_NETLIST),$(EQUIV_DIR)/gates/in/golden.v)
 	@$(call EQUIV_DROP,$(EQUIV_NETLIST),$(EQUIV_DIR)/gates/in/net.v)
 	$(call equiv_run,$(EQUIV_DIR)/gates,$(EQUIV_GATES_JOB))
 
-eqcheck: $(if $(filter-out $(SYNTH_NETLIST),$(EQUIV_NETLIST)),eqcheck-gates,eqcheck-rtl)
+equiv: $(if $(filter-out $(SYNTH_NETLIST),$(EQUIV_NETLIST)),equiv-gates,equiv-rtl)
