@@ -5,7 +5,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
-include flow/eqcheck.mk
+include tools/equiv.mk
 include flow/checks.mk
 
 SIGNOFF_CONFIG := signoff/eqs.toml
@@ -59,7 +59,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure; the last line counts the steps.
-CI_STEPS := bench fourstate synth place check-no-256x256 check-floorplan check-vt check-scripts-selftest scan-sim eqcheck early
+CI_STEPS := bench fourstate synth place check-no-256x256 check-floorplan check-vt check-scripts-selftest scan-sim equiv early
 .PHONY: ci
 ci:
 	@passed=0; \

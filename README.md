@@ -104,7 +104,7 @@ nothing, an illegal placement or an unconnected supply), the project's own
 checks of the layout, a scan shift through every chain of the placed netlist,
 the equivalence check of the placed netlist against the RTL, and the sign-off
 command's early check on the placed DEF. It takes about 20 minutes. Other
-targets: `make synth`, `make place`, `make eqcheck`, `make early`, the layout
+targets: `make synth`, `make place`, `make equiv`, `make early`, the layout
 stages `make cts`, `make groute`, `make route`, `make final` and `make gds`,
 and `make model` for the Murphi models of the queue manager (outside CI).
 
