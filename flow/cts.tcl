@@ -37,7 +37,7 @@ puts "cts: before repair\n[join $before_repair \n]"
 # REPAIR
 # Setup at the slow corner and hold at both, on placement wires. The margins
 # leave room for what global routing adds to the wires.
-repair_design
+with_mode_ports_free { repair_design -slew_margin 20 -cap_margin 20 }
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

@@ -1,6 +1,6 @@
 set flow_dir [file dirname [info script]]
 set results $::env(RESULTS)
-set ::env(PNR_DB) $results/5_2_route.odb
+set ::env(PNR_DB) $results/5_3_eco.odb
 set ::env(PNR_CORNERS) "ss ff"
 source $flow_dir/setup.tcl
 source $flow_dir/reports.tcl
@@ -8,20 +8,19 @@ source $flow_dir/reports.tcl
 read_constraints_with_tree
 
 # FILL
-# Every gap in the rows gets a filler of its neighbours' threshold voltage, so
-# that wells, implants and rails run unbroken.
-# Decap cells are left out, because placed after routing they can break the
-# spacing to the wires.
+# The rows were filled before the last detailed route. Any gap left gets a
+# filler of its neighbours' threshold voltage, so that wells, implants and
+# rails run unbroken.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
 # HAND-OFF FILES
-# Taps and fillers have no function and no Liberty view, so the netlist
+# Taps, decaps and fillers have no function and no Liberty view, so the netlist
 # leaves them out.
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $results/6_final.v
 
 # EXTRACTED TIMING
 # The timer takes the extracted wires from the hand-off SPEF.

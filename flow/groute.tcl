@@ -31,11 +31,10 @@ set before_repair [slack_figures]
 puts "groute: before repair, overflow $first_overflow\n[join $before_repair \n]"
 
 # REPAIR ON GLOBAL ROUTES
-# The same steps as after the tree, on the routed wires. Hold keeps a few
-# picoseconds in hand for the coupling that extraction adds.
-repair_design
+# The same steps as after the tree, on the routed wires.
+with_mode_ports_free { repair_design -slew_margin 20 -cap_margin 20 }
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -88,8 +88,32 @@ foreach blockage $pin_blockages {
 # Every port that switches gets a buffer of its own, so that the block's
 # port timing does not hang on the logic behind it.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Later repairs may not take these buffers away. A setup repair was seen to
+# rebuild the logic behind two input ports and drop their buffers.
+set port_buffers {}
+foreach port [get_ports *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  set buffer [get_cells -of_objects $pins]
+  if {[string match BUF* [get_property $buffer ref_name]]} {
+    lappend port_buffers $buffer
+    set_dont_touch $net
+  }
+}
+set_dont_touch $port_buffers
+puts "port buffers kept: [llength $port_buffers]"
+
+# Electrical repair keeps a fifth of the slew and load limits in hand, for what
+# routed and extracted wires add.
 estimate_parasitics -placement
-repair_design
+with_mode_ports_free { repair_design -slew_margin 20 -cap_margin 20 }
 join_regions
 detailed_placement
 

@@ -58,13 +58,18 @@ groute: cts
 
 # DETAILED ROUTE AND FILL
 ROUTE_INPUTS = $(PNR_DIR)/5_1_grt.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/route.tcl
-FINAL_INPUTS = $(PNR_DIR)/5_2_route.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/final.tcl
+ECO_INPUTS = $(PNR_DIR)/5_2_route.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/eco.tcl
+FINAL_INPUTS = $(PNR_DIR)/5_3_eco.key $(PNR_SDC) $(SETUP_INPUTS) flow/reports.tcl flow/final.tcl
 
-.PHONY: route final
+.PHONY: route eco final
 route: groute
 	$(call pnr_stage,5_2_route,$(ROUTE_INPUTS),flow/route.tcl,)
 
-final: route
+# Repairs on the extracted routed layout, decap cells and a last detailed route.
+eco: route
+	$(call pnr_stage,5_3_eco,$(ECO_INPUTS),flow/eco.tcl,)
+
+final: eco
 	$(call pnr_stage,6_final,$(FINAL_INPUTS),flow/final.tcl,)
 
 # CHECKS

@@ -121,11 +121,43 @@ proc write_timing_report {path before} {
     }
     puts $timing "\nCORNER $corner\n$text"
   }
-  with_output_to_variable text {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  with_mode_ports_free {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
   }
   puts $timing "\nELECTRICAL\n$text"
   close $timing
+}
+
+# LIMITS AND PORT BUFFERS
+proc limit_figures {} {
+  with_mode_ports_free {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+  }
+  set pins_over [regexp -all -line {VIOLATED} $text]
+  set unbuffered {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk} || [dict exists $::mode_ports $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+      continue
+    }
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {[llength $pins] != 1 || ![string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]} {
+      lappend unbuffered $name
+    }
+  }
+  return [list limit_pins_over $pins_over ports_without_buffer [llength $unbuffered] \
+    ports_without_buffer_names [expr {[llength $unbuffered] ? [join [lrange $unbuffered 0 9] ,] : "-"}]]
 }
 
 # FIGURES
@@ -183,7 +215,7 @@ proc hub_figures {} {
     set boxes [$property getValue]
     set insts {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]]} {
+      if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|DECAP|FILLER)} [[$inst getMaster] getName]]} {
         continue
       }
       set bbox [$inst getBBox]

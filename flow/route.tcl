@@ -29,8 +29,11 @@ if {$overflow > $overflow_limit} {
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
 
 # ROUTED TIMING
+# Hold keeps 10 ps in hand: sign-off read hold 1.6 ps worse than the flow's
+# extraction at FF, and a block's hold reads 4 to 6 ps worse again in the
+# chip's flat timing.
 if {[info procs routed_timing_repair] ne ""} {
-  routed_timing_repair 0 0
+  routed_timing_repair 0 10
 }
 
 # The database is written before extraction, which drops the router's patches.

@@ -92,6 +92,22 @@ proc read_constraints_with_tree {} {
   set_propagated_clock [all_clocks]
 }
 
+# MODE PORTS
+# The constraints hold scan_en and test_mode at their functional values, which
+# leaves their trees without slew in the timer. They still switch when the mode
+# changes, so electrical repair and its reports free them for the call.
+set mode_ports {scan_en 0 test_mode 0}
+proc with_mode_ports_free {script} {
+  foreach {port value} $::mode_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set code [catch {uplevel 1 $script} result options]
+  foreach {port value} $::mode_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+  return -options $options $result
+}
+
 # PARASITICS
 # The kit gives M8 and M9 no resistance, which stops the drop analysis of a grid
 # that reaches them. The values are those of the extraction rules.
