@@ -1,9 +1,9 @@
 include = "signoff/eqs.limits.toml"
 design = "design.json"
-# The audit of func at SS (sdc, exceptions, constrained, clocks) ran past
-# the 60 minute time-out on the routed layout of 1.15 million instances,
-# fillers included.
-patience = 3
+# The audit of func at SS (sdc, exceptions, constrained, clocks) searches
+# from every port bit twice. In R09 the first pass took about 140 minutes,
+# so the whole audit needs about five hours.
+patience = 6
 
 [files]
 synth = "build/synth/eqs_top.v"
