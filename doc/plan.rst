@@ -320,6 +320,237 @@ placement, every cell in one bank, stalls ingress often but loses no write, and
 an assertion in the queue manager checks that no write arrives at a full
 buffer.
 
+Size
+----
+
+The block is built at ``NUM_QUEUES`` = 24, and its planned size is about
+87,000 instances, of which about 16,400 are registers. The architecture
+estimated about 50,000 instances with about 13,000 flip-flops at 32 queues.
+The first synthesis at 32 queues was far above that, so we took 24, the
+nearest setting that the requirements accept, and corrected the plan to the
+count of the synthesized netlist below. No function was cut or added to move
+the count towards the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - architecture estimate
+     - planned size
+   * - ``NUM_QUEUES``
+     - 32
+     - 24
+   * - instances
+     - about 50,000
+     - about 87,000 (86,848 at synthesis)
+   * - registers
+     - about 13,000
+     - 16,397
+   * - clock gates
+     - 
+     - 214
+   * - macros
+     - 20
+     - 20
+
+The figures come from ``make synth`` at commit ``df0aea5``, the last change to
+``rtl/``, ``flow/synth.mk`` and ``tools/synth.tcl``, and are counted in
+``build/synth/eqs_top.v`` by ``scripts/size_by_unit.py``.
+
+Count by unit
+~~~~~~~~~~~~~
+
+Synthesis keeps the hierarchical names of registers, clock gates and macros
+(``u_qmgr.g_queue[3].tail[5]``, for example), but the 70,217 gates get
+generated names. The script therefore gives every gate to the unit whose
+registers, clock gates or macros it feeds. A gate that feeds several units
+goes to the one among them that also drives it, and a gate that feeds only
+output ports goes to the unit that drives it. Gates that feed registers of
+more than one hub unit and are driven by more than one of them have a row of
+their own. The script fails on a register outside the units, a gate that
+reaches nothing and on a netlist that it cannot read. QN inverters are the
+inverters driven by a register, which the table counts among the instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - registers
+     - clock gates
+     - macros
+     - QN inverters
+     - share
+   * - writer and class mapper
+     - 12,778
+     - 3,071
+     - 3
+     - 0
+     - 2,319
+     - 14.7%
+   * - buffer
+     - 3,883
+     - 1,208
+     - 8
+     - 20
+     - 666
+     - 4.5%
+   * - queue manager
+     - 28,510
+     - 5,725
+     - 0
+     - 0
+     - 3,115
+     - 32.8%
+   * - scheduler
+     - 19,153
+     - 1,492
+     - 0
+     - 0
+     - 1,069
+     - 22.1%
+   * - shapers
+     - 6,225
+     - 624
+     - 0
+     - 0
+     - 716
+     - 7.2%
+   * - hub, shared
+     - 5,641
+     - 0
+     - 0
+     - 0
+     - 0
+     - 6.5%
+   * - reader
+     - 2,001
+     - 705
+     - 1
+     - 0
+     - 1,220
+     - 2.3%
+   * - configuration
+     - 6,218
+     - 2,416
+     - 202
+     - 0
+     - 258
+     - 7.2%
+   * - pass-through
+     - 2,304
+     - 1,152
+     - 0
+     - 0
+     - 1,152
+     - 2.7%
+   * - reset synchronizers
+     - 36
+     - 4
+     - 0
+     - 0
+     - 3
+     - 0.0%
+   * - buffer and queue manager, shared
+     - 82
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.1%
+   * - top level
+     - 17
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.0%
+   * - hub in all
+     - 59,529
+     - 7,841
+     - 0
+     - 0
+     - 4,900
+     - 68.5%
+   * - total
+     - 86,848
+     - 16,397
+     - 214
+     - 20
+     - 10,518
+     - 100%
+
+A gate between two units can sit in the RTL of either, and the rule above
+does not always pick the file that holds it. The largest cases are the 512
+gates that zero the writer's pad cells, which feed only the slice write
+registers and count in the buffer, and the adders of the queue manager's
+cell count status, which count in configuration. These move a row by a few
+hundred instances and leave the hub's total nearly unchanged.
+
+``scripts/size_by_unit.py --groups`` lists every register group (a register
+name without its indices) with its registers and the gates that feed it, a
+gate that feeds several groups being split evenly between them. The gate
+figures below come from that list.
+
+Departures from the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub holds about 59,500 instances, more than the whole block was estimated
+at. Every value that the grant changes is formed from registers for both
+outcomes, so the grant loop only selects, and the review added state to the
+queue manager and scheduler that the architecture did not have.
+
+- Queue manager. The lookahead ring of four 30-bit slots per queue (review
+  row DR-12) is 2,880 registers, with 96 valid bits, 48 head pointers and 72
+  slot counts, and about 6,100 gates load its slots from the enqueue or the
+  arrival register. The head metadata copy (432 registers) and ``head_ready``
+  are loaded from the next head for a pop or for no pop, both formed every
+  cycle, which takes about 3,300 gates. The link write buffer of 8 entries
+  per bank is 1,248 registers and about 4,900 gates of compare, shift and
+  hit select. The per-queue tail and complete packet counts add 504 registers
+  and about 2,200 gates. The cell register's 30-bit select from 24 heads
+  takes about 2,200 gates.
+- Scheduler. The credit margins of every queue are registered for both
+  outcomes of the pop (480 registers), and the 16-way credit select and the
+  subtractions behind them take about 8,000 gates, the largest single item in
+  the block. Each queue deficit forms its charged, raised and raised-and-charged
+  values every cycle, about 3,900 gates for 408 registers, and the group
+  deficits add about 900. The VL claims of review row DR-11 (claim flags,
+  owners and blocked bits, 64 registers) take about 2,300 gates. The packet
+  lock takes about 1,900 and the pending charges of the last grant about
+  1,800.
+- Shapers. Each bucket forms the refilled, clamped and charged token counts
+  side by side in 26 bits, so the grant picks one of two finished values.
+  That is four adders per queue, about 6,300 gates for 624 registers.
+- Hub, shared. These 5,641 gates are the arbitration itself: eligibility,
+  the strict levels, the ETS groups and the first-queue prefix networks,
+  whose grant drives the pops of the queue manager, the charge of the shapers
+  and the scheduler's own state.
+- Writer and class mapper. The skid buffer of two cells and the input
+  register are 1,644 registers, as planned. The free bitmaps are 1,024
+  registers, and the 256-bit lowest-free search of each bank with its
+  candidate row takes about 5,300 gates. The per-priority cell limits of
+  review row DR-15 (occupancy, room and ``in_stop``, 192 registers) take
+  about 1,500 gates, because both outcomes of an add are formed from
+  registers there too.
+- Buffer and reader. The slice write, read and address registers (1,208) and
+  the egress registers (545) are as planned. The 4:1 bank select is about
+  1,050 gates.
+- Configuration. The per-queue registers are 1,368 bits at 24 queues and the
+  class tables 496 bits. Each configuration register has its own clock gate
+  (200), and the read path has two more. The status read, a 113-bit select
+  from 24 queues and the other status words, takes about 2,700 gates.
+- Pass-through. The two stages are 1,152 registers, as planned, and 1,152
+  inverters.
+
+Across all units, 10,518 instances (12%) are inverters on register outputs.
+Synthesis may use only flip-flops with an inverted output (``DFFHQNx1`` to
+``DFFHQNx3``, since the scan flip-flops that replace them after the
+floorplan have no other kind), and it keeps every register at its RTL
+polarity for the equivalence checks, so most register outputs need an
+inverter. The 17 top-level cells are the tie cell and the buffers of the 16
+scan outputs, which scan stitching reconnects.
+
 Floorplan
 ---------
 
@@ -327,8 +558,9 @@ The floorplan follows the data flow. Ingress enters on the west edge, the
 buffer's four slice groups sit in two pairs with the pass-through corridor
 between them, the hub fills the corridor around the link macros, and egress
 leaves on the east edge. The flow derives every size below from the netlist
-when it runs, so the figures in this section are those of the first synthesis
-at ``NUM_QUEUES`` = 32 and move with it.
+when it runs, so the figures in this section are those of the synthesis at
+``NUM_QUEUES`` = 24 (commit ``df0aea5``, the frozen RTL) and its floorplan in
+run R09.
 
 Outline and core
 ~~~~~~~~~~~~~~~~
@@ -353,19 +585,19 @@ so the top macros' pins land on M4 tracks.
    * - item
      - value
    * - instances, registers (synthesis)
-     - 111,180, 16,856
+     - 86,848, 16,397
    * - cells with scan flip-flops
-     - 15,792.9 um2
+     - 13,277.2 um2
    * - taps
-     - 372.3 um2
+     - 353.0 um2
    * - macros
      - 23,876.2 um2
    * - core
-     - 352.944 x 218.160 um (76,998 um2)
+     - 340.686 x 211.680 um (72,116 um2)
    * - die
-     - 357.264 x 222.480 um (1.606:1)
+     - 345.006 x 216.000 um (1.597:1)
    * - utilization at the first placement
-     - 52.00%
+     - 52.01%
 
 The cell area is about twice the 7,700 um2 that the architecture estimated, so
 the core is larger than the 312 x 195 um planned there.
