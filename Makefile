@@ -7,6 +7,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include tools/equiv.mk
 include flow/checks.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG := signoff/eqs.toml
 
@@ -27,10 +28,11 @@ early: place
 # The level from the RTL to GDS, then the sign-off command and the project's
 # own scripts on the final layout. Every step runs even if one before it
 # failed, and the last line counts them. Outside CI.
-SIGNOFF_STEPS := fourstate scan-sim-final check-no-256x256-final check-floorplan check-vt-final signoff-run
+SIGNOFF_STEPS := fourstate scan-sim-final check-no-256x256-final check-floorplan check-vt-final check-pin-order check-views signoff-run
 .PHONY: signoff signoff-run scan-sim-final check-no-256x256-final check-vt-final
 signoff:
 	$(MAKE) --no-print-directory synth final gds final-picture
+	$(MAKE) --no-print-directory -j2 views
 	@failed=0; passed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
@@ -59,7 +61,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure; the last line counts the steps.
-CI_STEPS := bench fourstate synth place check-no-256x256 check-floorplan check-vt check-scripts-selftest scan-sim equiv early
+CI_STEPS := bench fourstate synth place check-no-256x256 check-floorplan check-vt check-scripts-selftest check-views-selftest scan-sim equiv early
 .PHONY: ci
 ci:
 	@passed=0; \

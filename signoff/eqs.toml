@@ -88,3 +88,20 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# Hand-off views, committed by make views-update and rebuilt by make views.
+[[rebuilt]]
+committed = "views/eqs_top.lef"
+built = "build/views/eqs_top.lef"
+
+[[rebuilt]]
+committed = "views/eqs_top_*.lib"
+built = "build/views/eqs_top_*.lib"
+
+[[rebuilt]]
+committed = "views/eqs_top_pins.*"
+built = "build/views/eqs_top_pins.*"
+
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/views/pin_order.rst"
