@@ -89,3 +89,12 @@ Each run has a record beside this file.
      - 0 router markers; deck 354 in 2 rules
      - 15,497
      - r08_signoff.rst
+   * - R09
+     - routed ECO stage, decap fill, whole sign-off run recorded
+     - +28.5 (sign-off)
+     - 0
+     - +4.7 (FF, sign-off)
+     - 53 at global route
+     - 0 router markers; deck 354 in 2 rules
+     - 15,344
+     - r09_eco.rst
