@@ -165,5 +165,7 @@ Not checked or failed
 - ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` were not judged.
   The clock slew and port register figures above are the flow's own.
 - The own scripts of ``make signoff`` were not run on this layout as one
-  ``make signoff``. The SLVT check (14.0%), the pin order check and the view
-  checks were run on it.
+  ``make signoff``. Each was run on it alone and passed: the scan shift
+  through all 16 chains of the final netlist, no 256x256 macro, the SLVT
+  check (14.0%), the pin order check and the view checks. The four-state run
+  is on the RTL and passed in CI.

@@ -41,13 +41,13 @@ made: the items in `signoff/pending` are open.
 | outline | about 1.6:1 | die 345.006 x 216.000 um (74,521 um2), 1.597:1, within the locked goal; core 340.686 x 211.680 um | R09 |
 | SLVT share | at most 35% of instances | 14.0% of the final cells | R09 |
 | macro area | 23,876.2 um2 | 23,876.2 um2 | R09 |
-| no 256x256 macro in netlist or layout | none | none in the netlist, placed and final DEF | R08 |
+| no 256x256 macro in netlist or layout | none | none in the netlist, placed and final DEF | R09 |
 | signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R09 |
 | static IR drop | within 2.5% per rail | VDD 0.543% (3.8 mV), VSS 0.746% (5.22 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R09 |
 | power | | 137.7 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R09 |
 | DRC | no class beyond a stock block's | fails (open): M4.S.2 (350 markers) and M4.W.5 (4) at the link macros' M4 pin edges | R09 |
 | LVS | clean | passed (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R09 |
-| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R08, `make signoff` |
+| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R09, `make scan-sim-final` |
 | no unknown control output after reset | none | none in the four-state run | `make fourstate` |
 | RTL coverage by the bench | 90% of lines and branches | 99.6% of lines, 99.0% of branches | CI `bench` step |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI `bench` step |
