@@ -70,14 +70,7 @@ write_spef $results/5_3_eco.spef
 read_spef $results/5_3_eco.spef
 set clock_figures [write_clock_report $results/5_3_eco_clock.rpt]
 write_timing_report $results/5_3_eco_timing.rpt $before_slack
-set violations 0
-set channel [open $results/5_3_eco_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $channel
+set violations [router_violations $results/5_3_eco_drc.rpt]
 set decaps 0
 set fillers 0
 foreach inst [$block getInsts] {

@@ -130,6 +130,19 @@ proc write_timing_report {path before} {
   close $timing
 }
 
+# ROUTER MARKERS
+proc router_violations {path} {
+  set violations 0
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+  return $violations
+}
+
 # LIMITS AND PORT BUFFERS
 proc limit_figures {} {
   with_mode_ports_free {

@@ -47,13 +47,6 @@ write_spef $results/5_2_route.spef
 read_spef $results/5_2_route.spef
 set clock_figures [write_clock_report $results/5_2_route_clock.rpt]
 write_timing_report $results/5_2_route_timing.rpt [slack_figures]
-set violations 0
-set channel [open $results/5_2_route_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $channel
+set violations [router_violations $results/5_2_route_drc.rpt]
 write_figures $results/5_2_route.rpt [list router_violations $violations {*}$clock_figures]
 exit
