@@ -8,6 +8,10 @@ and ``record`` failed only on pending rows that this run made stale, and
 those rows are removed. ``runs/signoff.csv`` holds its figures. The views of
 commit ``b838730`` were built from the same layout.
 
+The flow run again from the floorplan at the next commit, whose only flow
+change moves the router marker count into a shared procedure, gave the same
+final DEF byte for byte.
+
 Cause and fix
 -------------
 
@@ -160,8 +164,20 @@ Layout figures
 Not checked or failed
 ---------------------
 
-- ``drc``: the link macros' M4 pin edges still break M4.S.2 and M4.W.5,
-  unchanged, since nothing in R09 touched them.
+- ``drc``: M4.S.2 and M4.W.5 are unchanged, since nothing in R09 touched
+  them. Reading every marker against the DEF and the macro views after the
+  run showed their cause. Each M4.S.2 pair is a memory pin against the
+  memory's own M4 supply bar on the same track, 24 nm apart where the deck
+  asks 40 nm. They are at the data macros too (141 of 175 pairs), not only at
+  the link macros. 67 pins of the 256x128 and 19 of the 256x32 are so placed,
+  and a DEF with one lone macro of each and no wire gives 172 such edges in
+  the kit's own deck. No routing change can remove them. M4.W.5 is at
+  ``rd_out[30]`` and ``rd_out[31]`` of link macro 3, unused outputs whose bare
+  24 nm pins get no wire. In a trial route, an outward M4 stub of 72 nm on
+  each unused macro output cleared it, but that is not yet in the flow.
+- A trial change of ``flow/gds.py`` that left the macro views out of the list
+  of LEF files streamed empty macros with only a KLayout warning, and the
+  script passed. It does not yet fail on that warning.
 - ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` were not judged.
   The clock slew and port register figures above are the flow's own.
 - The own scripts of ``make signoff`` were not run on this layout as one

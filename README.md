@@ -45,7 +45,7 @@ made: the items in `signoff/pending` are open.
 | signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R09 |
 | static IR drop | within 2.5% per rail | VDD 0.543% (3.8 mV), VSS 0.746% (5.22 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R09 |
 | power | | 137.7 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R09 |
-| DRC | no class beyond a stock block's | fails (open): M4.S.2 (350 markers) and M4.W.5 (4) at the link macros' M4 pin edges | R09 |
+| DRC | no class beyond a stock block's | fails (open): M4.S.2 (350 markers, pins against the macros' own supply bars) and M4.W.5 (4, unused link macro outputs) | R09 |
 | LVS | clean | passed (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R09 |
 | scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R09, `make scan-sim-final` |
 | no unknown control output after reset | none | none in the four-state run | `make fourstate` |
@@ -63,10 +63,12 @@ in R09 except `drc`.
 
 Open:
 
-- `drc`: two rules of the kit's DRC deck that stock blocks do not break, M4
-  spacing (350 markers) and width (4) where router wires end at the link
-  macros' M4 pins. The router's technology rules lack the deck's M4 rules
-  there.
+- `drc`: two rules of the kit's DRC deck. M4 spacing (350 markers) lies
+  inside the memory macros' own views: pins that end 24 nm from the macro's
+  M4 supply bar on the same track, where the deck asks 40 nm. A lone macro
+  with no wire shows them, so no routing change removes them. M4 width (4
+  markers) is at two unused link macro outputs that get no wire; an M4 stub
+  on each unused output cleared them in a trial and is the next flow change.
 - `sdc`, `exceptions`, `constrained`, `clocks`: not judged. Their audit
   searches from every port bit twice, about five hours on this netlist, and
   R09's 180 minute time-out ended it. `patience = 6` is set for the next
