@@ -334,6 +334,14 @@ Estimates
   these figures.
 - ASAP7 has one set of extraction rules, so the SPEF and both models use the
   same wires at SS and FF.
+- The layout is made with the flow's own copies of the two memories' LEF
+  views, written at the floorplan stage into the build folder. In the kit's
+  views every M4 supply bar starts 48 nm from the pin edge, so a pin on the
+  same track ends 24 nm short of it, where the DRC deck asks 40 nm between M4
+  line ends (67 pins of ``fakeram_256x128``, 19 of ``fakeram7_256x32``). The
+  copies start those bars at 72 nm; pins, size and obstructions are the
+  kit's. The memories' own layouts, supplied at assembly, must keep the same
+  clearance between pins and supply bars.
 
 Checks of the views
 -------------------

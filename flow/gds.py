@@ -123,8 +123,19 @@ def main():
     technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
     config = options.lefdef_config
-    lefs = [TECH_LEF] + [lef for lef, _ in libraries] + [f"{macro}.lef" for macro in MACROS]
-    config.lef_files = [os.path.join(platform, "lef", lef) for lef in lefs]
+    lefs = [TECH_LEF] + [lef for lef, _ in libraries]
+    lef_paths = [os.path.join(platform, "lef", lef) for lef in lefs]
+    # The macros are drawn from the layout flow's own copies of their views,
+    # whose supply bars stand back from the pins.
+    # KLayout takes a relative LEF path from the DEF's folder: the paths are made absolute.
+    macro_folder = os.path.abspath(os.environ.get("MACRO_LEF_DIR", os.path.join(platform, "lef")))
+    for macro in MACROS:
+        path = os.path.join(macro_folder, f"{macro}.lef")
+        if not os.path.isfile(path):
+            print(f"FAIL: no view of {macro} in {macro_folder}")
+            sys.exit(1)
+        lef_paths.append(path)
+    config.lef_files = lef_paths
     config.read_lef_with_def = False
     # Mode 1 draws every macro from its LEF. The default leaves each cell that
     # names a FOREIGN layout empty, and the fakeram macros would lose their pins.
@@ -178,6 +189,17 @@ def main():
 
     if not masters:
         faults.append("the DEF places no cells")
+    # KLayout draws a macro that its LEF files lack as an empty cell, with a
+    # warning only, so each placed macro must name itself in its view and come
+    # out with shapes.
+    for macro in MACROS:
+        if not masters[macro]:
+            continue
+        with open(os.path.join(macro_folder, f"{macro}.lef")) as handle:
+            if not re.search(rf"^\s*MACRO\s+{macro}\s*$", handle.read(), re.M):
+                faults.append(f"the view {macro}.lef in {macro_folder} defines no macro {macro}")
+        if not stream.has_cell(macro) or stream.cell(macro).bbox().empty():
+            faults.append(f"{macro} is drawn empty in the GDS")
     bare = sorted(master for master in masters if master not in MACROS and master not in drawn)
     if bare:
         faults.append(f"the kit has no layout for {len(bare)} of the DEF's masters: {', '.join(bare[:5])}")

@@ -101,6 +101,10 @@ check-scripts-selftest:
 	  test $$? -eq 1 && grep -q "no layout for 1 of the DEF's masters: fakeram7_256x256" $(PNR_DIR)-selftest.log \
 	  && grep -q "via VIA23_stale is defined in neither" $(PNR_DIR)-selftest.log \
 	  || { echo "gds.py passed a master with no layout or an undefined via"; exit 1; }
+	@MACRO_LEF_DIR=$(CHECK_CASES)/gds_views $(GDS_PYTHON) flow/gds.py $(CHECK_CASES)/gds_views/one_macro.def \
+	  $(PNR_DIR)-selftest.gds > $(PNR_DIR)-selftest.log 2>&1; \
+	  test $$? -eq 1 && grep -q "fakeram_256x128 is drawn empty in the GDS" $(PNR_DIR)-selftest.log \
+	  || { echo "gds.py passed a macro that its view does not define"; exit 1; }
 	@echo "check scripts fail on their bad inputs"
 
 # RUN PICTURE
@@ -116,7 +120,7 @@ picture: place
 # KLayout streams the routed DEF with the kit's cell layouts. The stream runs
 # again only when the DEF or the script changes.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-GDS_INPUTS = $(PNR_DIR)/6_final.def flow/gds.py
+GDS_INPUTS = $(PNR_DIR)/6_final.def $(PNR_DIR)/fakeram_256x128.lef $(PNR_DIR)/fakeram7_256x32.lef flow/gds.py
 
 .PHONY: gds final-picture
 gds:
@@ -127,7 +131,7 @@ gds:
 	else \
 	  rm -f $(PNR_DIR)/6_final_gds.key; \
 	  echo "gds: streaming, log in $(PNR_DIR)/6_final_gds.log"; \
-	  $(GDS_PYTHON) flow/gds.py $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds > $(PNR_DIR)/6_final_gds.log 2>&1 \
+	  MACRO_LEF_DIR=$(PNR_DIR) $(GDS_PYTHON) flow/gds.py $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds > $(PNR_DIR)/6_final_gds.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/6_final_gds.log; exit 1; }; \
 	  echo $$key > $(PNR_DIR)/6_final_gds.key; \
 	fi

@@ -57,6 +57,40 @@ if {[llength $corners] > 1} {
   }
 }
 
+# MACRO VIEWS
+# In the kit's views of both memories, the M4 supply bars start 48 nm from the
+# pin edge, so every pin that shares a track with a bar (67 of the 256x128's,
+# 19 of the 256x32's) ends 24 nm short of it. The deck asks 40 nm between M4
+# line ends, and sign-off counts the pins as metal. The flow reads copies in
+# which the bars start at 72 nm, and the GDS is streamed from the same copies.
+proc macro_view {macro folder} {
+  set channel [open $::platform_dir/lef/$macro.lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set supply 0
+  set moved 0
+  set view {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+      set supply 0
+    } elseif {$supply && [regsub {^(\s*RECT) 0\.048 } $line {\1 0.072 } line]} {
+      incr moved
+    }
+    lappend view $line
+  }
+  if {$moved == 0} {
+    error "no M4 supply bar of $macro starts at 0.048"
+  }
+  set path $folder/$macro.lef
+  set channel [open $path w]
+  puts -nonewline $channel [join $view \n]
+  close $channel
+  puts "$macro: $moved supply bars start at 0.072 in $path"
+  return $path
+}
+
 # LAYOUT VIEWS
 # A later stage starts from the database of the stage before it.
 if {[info exists ::env(PNR_DB)]} {
@@ -66,7 +100,7 @@ if {[info exists ::env(PNR_DB)]} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
   read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   foreach macro $design_macros {
-    read_lef $platform_dir/lef/$macro.lef
+    read_lef [macro_view $macro $::env(RESULTS)]
   }
   read_verilog $netlist
   link_design $top

@@ -18,11 +18,16 @@ sdc = ["constraints/eqs_func.sdc"]
 name = "shift"
 sdc = ["constraints/eqs_shift.sdc"]
 
+# The layout is made with the flow's own copies of the memories' views, whose
+# M4 supply bars stand 24 nm further back from the pins (flow/setup.tcl,
+# MACRO VIEWS); pins, size and obstructions are the kit's.
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/pnr/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_256x32"
+lef = "build/pnr/fakeram7_256x32.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
