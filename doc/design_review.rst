@@ -29,8 +29,8 @@ the queue manager (Queue manager models, in the same folder).
      - The sop cell carries the packet length. Credits, shaper and deficits
        are charged for the whole packet at sop, and the lock counts cells down
        from the length. The grant loop reads no macro output.
-     - Bench run with one queue sending 2 to 144-cell packets among backlogged
-       queues, ``out_rate_pct`` 100. Pipeline model.
+     - Bench run ``dr1``, with one queue sending 2 to 144-cell packets among
+       backlogged queues, ``out_rate_pct`` 100. Pipeline model.
    * - DR-2
      - high
      - A register in front of the link RAMs inside the chase loop made one
@@ -38,17 +38,17 @@ the queue manager (Queue manager models, in the same folder).
      - The link RAM address pins are driven from the chase select, so the
        macro's input register is the loop register. Grant to first beat is 5
        cycles at the ports.
-     - ``grant_to_beat_cycles`` and ``out_rate_pct`` in the workload run.
-       Placed and routed slack of the chase loop in run R07 (+299.3 and
-       +238.2 ps at SS).
+     - ``grant_to_beat_cycles`` and ``out_rate_pct`` in bench run
+       ``workload``. Routed slack at SS in run R10: chase loop +236.4 ps,
+       data read +457.9 ps, grant loop +46.3 ps.
    * - DR-3
      - high
      - Two queues on a VL with one packet's credit. Counters at the east edge
        saw the grant a cycle late, so a second packet left without credit.
      - Per-VL counters in the hub, charged for the whole packet in the grant
        cycle. Returns are added late, which can only delay a grant.
-     - Bench run with one packet's credit on a VL shared by two queues, and a
-       bench check that no cell leaves without credit.
+     - Bench run ``credit``, with one packet's credit on a VL shared by two
+       queues, and a bench check that no cell leaves without credit.
    * - DR-4
      - high
      - A shaped queue with 4 KB packets among 31 backlogged queues, checked per
@@ -56,8 +56,9 @@ the queue manager (Queue manager models, in the same folder).
        a locked queue did the same.
      - Enable, shaper, pause and credits are judged at sop only. The token
        count is signed and falls at most one packet below zero.
-     - Workload with a shaped queue and 4 KB packets at 100% out rate. APB
-       disable of a locked queue in mid-packet.
+     - Bench run ``shaper``, with a shaped queue and 4 KB packets at 100% out
+       rate. Bench run ``registers``, with an APB disable of a locked queue in
+       mid-packet.
    * - DR-5
      - high
      - Configuration registers behind clock gates enabled only by their write
@@ -65,7 +66,8 @@ the queue manager (Queue manager models, in the same folder).
      - Every gate in front of registers with a reset value is also enabled by
        the synchronized reset.
      - Four-state simulation in which no control output is unknown after
-       reset. Gate-level runs from random and all-ones starts.
+       reset. The sign-off command's gate-level simulation check
+       (``gatesim``), from random and all-ones starts.
    * - DR-6
      - medium
      - A queue holds one single-cell packet X, which is granted in cycle 0,
@@ -77,7 +79,7 @@ the queue manager (Queue manager models, in the same folder).
        exists beyond the lookahead. Enqueue and dequeue of one queue in one
        cycle are both defined.
      - Pipeline model with enqueues at g+1 and g+2 onto a one-cell queue. The
-       same cases as directed bench tests.
+       same cases as directed tests in bench run ``buffer``.
    * - DR-7
      - medium
      - The synchronized reset rises while the registered ``in_ready`` is 1
@@ -85,33 +87,35 @@ the queue manager (Queue manager models, in the same folder).
        register is being cleared, and the cell is lost.
      - ``in_ready`` is forced low by the synchronized reset with no register
        in between.
-     - Bench run with the core reset alone in mid-traffic and ``in_valid``
-       held high across the reset edge.
+     - Bench run ``core_reset``, with the core reset alone in mid-traffic and
+       ``in_valid`` held high across the reset edge.
    * - DR-8
      - medium
      - An ETS group with quanta of 512 bytes and 4 KB packets idled seven
        cycles at each round boundary.
      - Every quantum is at least 9,216 bytes, enforced by the registers, so
        one raise lifts every member above zero.
-     - Bench run with the smallest legal quanta and the largest packets, no
-       bubble at round boundaries.
+     - Bench run ``scheduling``, with the smallest legal quanta and the
+       largest packets, no bubble at round boundaries.
    * - DR-9
      - medium
      - The hub was placed where the corridor crosses the central band, about
        1,600 um2 for 4,300 um2 of cells, so it spread along the band and added
        100 to 200 um to the grant and chase loops.
-     - The hub fills the corridor from about 20% to 80% of the core height,
+     - The hub fills the corridor from about 13% to 87% of the core height,
        straddling the two pass-through fences, with the link RAMs at its
        centre.
-     - Run R07: the hub's region, its cells (64,727 of 8,971 um2 placed,
-       67,535 of 9,188 um2 routed) and the slack of the grant and chase
-       loops, placed and routed.
+     - Run R10: the hub's region (y = 29.16 to 186.84 um), its cells (64,628
+       of 8,931.7 um2 placed, 67,351 of 9,236.9 um2 at the final layout) and
+       the routed slack at SS of the grant loop (+46.3 ps) and the chase loop
+       (+236.4 ps).
    * - DR-10
      - medium
      - ``cells = 100000`` in the limits lets synthesis reach 150,000 cells.
      - None. ``cells`` is a ceiling for the synthesis check. The planned size
        is held by the first synthesis count and ``NUM_QUEUES``.
-     - First synthesis count and the ``NUM_QUEUES`` choice in runs/.
+     - Runs R01 and R02: the first synthesis count at 32 and 24 queues, and
+       the ``NUM_QUEUES`` choice.
    * - DR-11
      - high
      - Queues A (strict, 9,216-byte packet, 144 blocks) and B (low, 64-byte
@@ -120,7 +124,8 @@ the queue manager (Queue manager models, in the same folder).
      - VL claims: the highest-ranked queue that lacks only credit claims its
        VL, and other queues on that VL wait until it is granted or stops being
        a candidate.
-     - Bench run with credits returned one block at a time: A leaves first.
+     - Bench run ``credit``, with credits returned one block at a time: A
+       leaves first.
    * - DR-12
      - high
      - A strict queue of one-cell packets was ineligible for two cycles after
@@ -133,8 +138,9 @@ the queue manager (Queue manager models, in the same folder).
        the cycle it is read; the word is registered first for timing, and the
        fourth slot covers that cycle.
        Shaper conformance includes the previous cycle's grant.
-     - Bench run with a strict queue of one-cell packets against a lower
-       queue of 144-cell packets: the strict queue gets every cycle.
+     - Bench run ``scheduling``, with a strict queue of one-cell packets
+       against a lower queue of 144-cell packets: the strict queue gets every
+       cycle.
    * - DR-13
      - high
      - The queue is chosen from the class, but the VL came from the queue. Two
@@ -143,7 +149,8 @@ the queue manager (Queue manager models, in the same folder).
      - The packet's VL is stored in the link word's metadata in place of the
        valid-byte count, which follows from the length. Credits and ``eg_sb``
        use the head packet's VL.
-     - Bench run with one class and two SLs mapped to different VLs.
+     - Bench run ``credit``, with one class and two SLs mapped to different
+       VLs.
    * - DR-14
      - high
      - A core reset alone either lost credits that were free or overran the
@@ -151,8 +158,8 @@ the queue manager (Queue manager models, in the same folder).
        port had no ready and no initial count.
      - ``eg_credit_ready``, low in reset. Counters reset to zero, and the link
        layer advertises all its free blocks when the signal rises.
-     - Bench run with a core reset alone in mid-traffic and a link-layer
-       model that re-advertises.
+     - Bench run ``core_reset``, with a core reset alone in mid-traffic and a
+       link-layer model that re-advertises.
    * - DR-15
      - medium
      - A paused priority kept receiving packets, filled the shared buffer and
@@ -161,15 +168,16 @@ the queue manager (Queue manager models, in the same folder).
      - Per-priority cell limits with an ``in_stop`` output each. A packet
        that would pass its limit is discarded and counted, as is a packet for
        a disabled queue.
-     - Bench run with a paused priority under traffic: others keep their
-       rate, the paused one stops at its limit.
+     - Bench run ``buffer``, with a paused priority under traffic: others
+       keep their rate, the paused one stops at its limit.
    * - DR-16
      - medium
      - A class hashed over several queues, each with its own bucket, could not
        be held to one class rate.
      - The queue is selected from the class alone, one queue per class, so a
        bucket covers a whole class.
-     - Bench run checking that each class lands in its own queue.
+     - Bench run ``scheduling``, checking that each class lands in its own
+       queue.
    * - DR-17
      - medium
      - Both resets fall together at power-up, each at its minimum length. The

@@ -74,8 +74,8 @@ Keep-outs and routing over the block
 ------------------------------------
 
 The abstract obstructs M1 to M8 over the whole outline, so the top routes
-nothing over the block on those layers. M1 to M7 carry the block's own
-signals, and M8 carries its supply straps. M9 carries only the block's supply
+nothing over the block on those layers. The block routes its signals on M2
+to M7, and M8 carries its supply straps. M9 carries only the block's supply
 straps, which are its ``VDD`` and ``VSS`` pins, and it is left open in the
 abstract so that the top's straps can land on them. On M9 over the block the
 top draws only those straps, and no signal wire. ``make check-views`` verifies
@@ -307,7 +307,8 @@ committed views into ``views/`` and the pin order table into ``doc/``.
      - Liberty model, cell ``eqs_top``, library ``eqs_top_ff``
      - FF, 0.77 V, 0 C
    * - ``eqs_top.v``
-     - gate netlist of the final layout, without taps and fillers
+     - gate netlist of the final layout, without taps, decap cells and
+       fillers
      - 
    * - ``eqs_top.spef``
      - extracted wires of the final layout

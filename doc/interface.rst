@@ -8,8 +8,9 @@ in an order set by strict priority, ETS groups and deficit-weighted round robin
 (DWRR) under one token-bucket shaper per queue. This note gives what is seen at
 the ports and registers. The plan gives how it is built.
 
-``NUM_QUEUES`` (24 to 40, 32 at the trial) sets the number of queues and of
-classes. Queue and class ids are 6 bits wide at every setting.
+``NUM_QUEUES`` sets the number of queues and of classes. The block is built
+with ``NUM_QUEUES`` = 24 (24 to 40 are accepted), so ``ID`` reads 0x45515318.
+Queue and class ids are 6 bits wide at every setting.
 
 Ports
 -----
@@ -124,7 +125,7 @@ every output is driven on the rising edge of the clock in its row.
      - in
      - 576
      - clk
-     - neighbor's cut-through bus, south edge
+     - neighbour's cut-through bus, south edge
    * - ``thru_out``
      - out
      - 576
@@ -186,8 +187,9 @@ every output is driven on the rising edge of the clock in its row.
      - clk, pclk
      - scan chain outputs
 
-``in_stop`` and ``eg_credit_ready`` were added to the architecture's port list
-by the design review (rows DR-14 and DR-15 of the review table).
+``in_stop`` and ``eg_credit_ready`` were added to the port list of Ooty-EQS
+architecture (section Ports) by the design review (rows DR-15 and DR-14 of
+the review table).
 
 Ingress
 -------

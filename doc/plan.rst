@@ -64,8 +64,8 @@ Units
      - the only modules that name kit cells or macros
 
 The link chase sits in the queue manager, next to the lookahead that it
-refills, and not in the reader as the architecture notes first placed it. The
-queue manager, shapers and scheduler form the hub.
+refills, and not in the reader, where Ooty-EQS architecture (section Units)
+first placed it. The queue manager, shapers and scheduler form the hub.
 
 Buffer and memories
 -------------------
@@ -80,7 +80,8 @@ blocks named ``g_bank[b].g_slice[s].u_data.u_macro`` and
 A link word at cell ``X`` holds the address of the next cell of ``X``'s queue
 (bits 9:0) and that cell's metadata (bits 29:10): ``sop``, ``eop``, the
 packet's VL (4 bits) and the packet length (14 bits). Bits 31:30 are 0. The VL
-replaces the architecture's valid-byte count, which follows from the length.
+replaces the valid-byte count of Ooty-EQS architecture (section Buffer and
+memories), which follows from the length.
 
 Every macro is single ported. A bank's data macros are read or written in a
 cycle, never both, because the writer never allocates into the bank read at
@@ -309,8 +310,9 @@ We size the buffer from the cases that fill it:
   all of which may land in the same bank with no drain.
 - A stall threshold of 4 and 4 entries of slack give a depth of 8. The writer
   holds its stage A on the registered stall, so in practice only 2 further
-  enqueues follow, and a testbench run that fills each bank's buffer while
-  the bank is read reached 6 entries at most. Entries 6 and 7 are margin.
+  enqueues follow and at most 6 entries are used. Entries 6 and 7 are margin.
+  The testbench's buffer run (``+test=buffer``) fills the buffer of each bank
+  in turn while that bank is read.
 
 The threshold keeps stalls out of normal traffic. With cells spread over the
 banks, an entry is added with a probability of about 1/16 per bank and cycle
@@ -324,18 +326,18 @@ Size
 ----
 
 The block is built at ``NUM_QUEUES`` = 24, and its planned size is about
-87,000 instances, of which about 16,400 are registers. The architecture
-estimated about 50,000 instances with about 13,000 flip-flops at 32 queues.
-The first synthesis at 32 queues was far above that, so we took 24, the
-nearest setting that the requirements accept, and corrected the plan to the
-count of the synthesized netlist below. No function was cut or added to move
-the count towards the estimate.
+87,000 instances, of which about 16,400 are registers. Ooty-EQS architecture
+(section Budgets) estimated about 50,000 instances with about 13,000
+flip-flops at 32 queues. The first synthesis at 32 queues (run R01) was far
+above that, so we took 24, the nearest setting that the requirements accept,
+and corrected the plan to the count of the synthesized netlist below. No
+function was cut or added to move the count towards the estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - architecture estimate
+     - estimate (architecture, Budgets)
      - planned size
    * - ``NUM_QUEUES``
      - 32
@@ -498,7 +500,8 @@ Departures from the estimate
 The hub holds about 59,500 instances, more than the whole block was estimated
 at. Every value that the grant changes is formed from registers for both
 outcomes, so the grant loop only selects, and the review added state to the
-queue manager and scheduler that the architecture did not have.
+queue manager and scheduler that Ooty-EQS architecture (section Units) did not
+give them.
 
 - Queue manager. The lookahead ring of four 30-bit slots per queue (review
   row DR-12) is 2,880 registers, with 96 valid bits, 48 head pointers and 72
@@ -558,9 +561,11 @@ The floorplan follows the data flow. Ingress enters on the west edge, the
 buffer's four slice groups sit in two pairs with the pass-through corridor
 between them, the hub fills the corridor around the link macros, and egress
 leaves on the east edge. The flow derives every size below from the netlist
-when it runs, so the figures in this section are those of the synthesis at
-``NUM_QUEUES`` = 24 (commit ``df0aea5``, the frozen RTL) and its floorplan in
-run R09.
+when it runs, so the figures in this section are those of the synthesis of
+the frozen RTL at ``NUM_QUEUES`` = 24 (commit ``df0aea5``, 86,848 instances
+as in run R04) and of its floorplan and layout in run R10. Coordinates are
+in um from the die's lower left corner, and the core starts at 2.16 um in x
+and y.
 
 Outline and core
 ~~~~~~~~~~~~~~~~
@@ -599,8 +604,9 @@ so the top macros' pins land on M4 tracks.
    * - utilization at the first placement
      - 52.01%
 
-The cell area is about twice the 7,700 um2 that the architecture estimated, so
-the core is larger than the 312 x 195 um planned there.
+The cell area is about 1.7 times the 7,700 um2 that Ooty-EQS architecture
+(section Floorplan) estimated, so the core is larger than the 312 x 195 um
+planned there.
 
 Macros and bands
 ~~~~~~~~~~~~~~~~
@@ -608,39 +614,70 @@ Macros and bands
 Each slice group is two columns of data macros, banks 0 and 1 on the core's
 bottom edge and banks 2 and 3 on its top edge. The macros have their pins on
 the left edge, so the left column is mirrored (MY) and both columns face the
-slice channel between them. A channel is 16.2 um wide: a 14 um row between two
-1 um keep-outs, with room for rounding to the site grid. Neighbouring groups
-stand back to back with no row between them. The bottom and top rows of macros
-leave a central band of 50.16 um across the core.
+slice channel between them. A channel is 16.2 um wide, a 14 um row between two
+1 um keep-outs with room for rounding to the site grid. Neighbouring groups
+stand back to back with no row between them, at least two sites (0.108 um)
+apart, because macros snapped to the site grid alone came 10 to 20 nm apart
+and broke the spacing of wide M4. The bottom and top rows of macros leave a
+central band of 43.68 um across the core.
 
 The corridor between slices 1 and 2 holds the four link macros in a row at the
 centre of the core height, as two mirrored pairs whose pins face a 16.2 um
-channel each (banks 0 and 1, banks 2 and 3). That row is 65.84 um wide, which
-is the narrowest corridor. The corridor is made wider until the hub fits in it
-from 20% to 80% of the height, with at least one channel width left for the
-east band and two for the west band. Whatever width remains goes two thirds
-west, where the ingress registers, mapper, writer and APB sit, and one third
-east, for the egress and ``fc_*`` registers.
+channel each (banks 0 and 1, banks 2 and 3). That row is 65.98 um wide
+(x = 147.74 to 213.72 um), which is the narrowest corridor. The corridor is
+made wider until the hub fits in it from 20% to 80% of the height, with at
+least one channel width left for the east band and two for the west band.
+Whatever width remains goes two thirds west, where the ingress registers,
+mapper, writer and APB sit, and one third east, for the egress and ``fc_*``
+registers.
 
 .. list-table::
    :header-rows: 1
 
    * - band, west to east
+     - x
      - width
    * - west band
-     - 32.40 um
+     - 2.160 to 34.560 um
+     - 32.400 um
    * - slices 0 and 1
-     - 2 x 49.64 um
+     - 34.560 to 134.136 um
+     - 2 x 49.788 um
    * - corridor
-     - 105.79 um
+     - 134.136 to 227.232 um
+     - 93.096 um
    * - slices 2 and 3
-     - 2 x 49.64 um
+     - 227.232 to 326.808 um
+     - 2 x 49.788 um
    * - east band
-     - 16.04 um
+     - 326.808 to 342.846 um
+     - 16.038 um
+   * - core
+     - 2.160 to 342.846 um
+     - 340.686 um
+
+A slice is counted from the west edge of its left macro to that of the next
+group, so it holds two macros of 16.72 um, the channel and the gap between
+groups. The corridor is at its largest width, so the west and east bands are
+at their minimum of two channel widths and one (less 0.16 um of rounding to
+the site grid).
 
 Every macro has a 1 um keep-out in which rows are cut. Row pieces under 14 um
 are dropped rather than blocked, because the tap placer leaves them without
 taps. Taps stand every 25 um along each row and at both ends of each piece.
+
+The flow reads its own copies of the two memory views and makes the layout
+and the GDS from them. In the kit's views the M4 supply bars start 48 nm from
+the pin edge, so every pin on a bar's track (67 of the 256x128's, 19 of the
+256x32's) ends 24 nm short of the bar, where the DRC deck asks 40 nm between
+M4 line ends. In the copies those bars start 72 nm from the edge (219 bars of
+``fakeram_256x128`` and 110 of ``fakeram7_256x32``), and pins, size and
+obstructions are the kit's.
+
+The link macros' outputs for word bits 31:30 drive nothing, so the router
+gives their pins no wire, and a bare pin is narrower than the M4 minimum
+width. Before detailed routing each unused macro output gets an M4 stub of
+72 nm out of the macro along its track (8 stubs in run R10).
 
 Hub
 ~~~
@@ -652,21 +689,49 @@ also feed other units stay free. The hub region holds these cells and is an
 inclusive region, so other cells may also use its rows.
 
 The region is sized for a cell density of 0.7 around the link macros and the
-two fences. At the first synthesis the hub is 83,950 cells and 10,872 um2,
-about three times the size assumed in the design review (row DR-9). A corridor
-that held it from 20% to 80% of the height would be 139 um wide and leave the
-east band no rows, so the corridor stops at 105.79 um and the region grows
-taller instead. It runs from y = 25.1 to 197.4 um, 10% to 90% of the core
-height, and stays out of the central band, which carries the read data from
-the slice channels to the east band. Its density is 0.70. Fewer queues or a
-smaller scheduler would bring it back to 20% to 80%.
+two fences. The hub of run R10 is about twice the 4,300 um2 of cells assumed
+in the design review (row DR-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run R10)
+     - hub cells
+     - cell area
+   * - floorplan, from the netlist
+     - 59,453
+     - 8,406 um2
+   * - placed
+     - 64,628
+     - 8,931.7 um2
+   * - final, cells in the region's boxes
+     - 67,351
+     - 9,236.9 um2
+
+A corridor that held it from 20% to 80% of the height would leave the west and
+east bands less than their minimum, so the corridor stops at 93.10 um and the
+region grows taller instead. It runs from y = 29.16 to 186.84 um, 13% to 87% of
+the core height, and does not spread into the central band beside the
+corridor, which carries the read data from the slice channels to the east
+band. Its density at the floorplan is 0.70. The queue count is already at 24,
+the lowest that the requirements accept, so the taller region stays.
 
 The corridor's traffic from the slices enters west of link macro 0, where
-the link macros block M1 to M4 and only a 14 um gap is left. During
-timing-driven placement the cells between the two fences, from the
+the link macros block M1 to M4 and a gap of only 13.6 um is left (run R10).
+During timing-driven placement the cells between the two fences, from the
 corridor's west edge to link macro 1, are held to half density by a soft
 blockage, which cut global-route overflow from 5,785 to 1,449 tracks (run
-R06). The blockage is removed before detailed placement.
+R06). A strip of 4 um along the pin edge of each link macro is held to half
+density as well, and the placement is also routability-driven, because the
+cells packed against those edges and the hub's north-west corner still
+overflowed. In the trials of run R07 routability-driven placement took the
+overflow from 141 to 61 tracks, and the strips to 50 to 58. All these
+blockages are removed before detailed placement.
+
+Placement buffers every port that switches with a ``BUFx2_ASAP7_75t_L`` and
+marks the buffers and their port nets dont_touch (2,383 buffers in run R10).
+Without that, a setup repair rebuilt the logic behind two input ports in run
+R08 and took their buffers away.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -674,13 +739,14 @@ Pass-through
 ``u_thru_lo`` and ``u_thru_hi`` are fenced in bands across the corridor, one
 keep-out in from its sides, centred at one and two thirds of the core height.
 Each band is sized for its 576 registers at a density of 0.5, which gives
-103.8 x 4.05 um at the first synthesis.
+91.09 x 4.86 um in run R10, at y = 70.20 to 75.06 um and 140.94 to 145.80 um,
+from x = 135.14 to 226.23 um.
 
 ``thru_in[i]`` is on the south edge and ``thru_out[i]`` on the north edge at the
 same x, so stacked copies of the block abut. The pins use every second M5 track
 (0.096 um) and skip the tracks within one pitch of the grid's M5 straps. The
-576 pins take the middle of the corridor, x = 155.0 to 219.5 um, at a mean
-pitch of 0.112 um.
+576 pins take the middle of the corridor, x = 147.804 to 213.372 um in run
+R10, at a mean pitch of 0.114 um.
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -742,34 +808,29 @@ pitch of 0.114 um, because the default arrays break the spacing rules. The kit
 gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm per
 square from the extraction rules.
 
-We checked the grid with a static drop analysis of the first placement at the
-slow corner, fed at every M9 strap. Power was 200 mW (51 mW of it in the
-macros), with an input activity of 0.2 and ideal clocks, so it leaves out the
-clock tree and is an estimate until the routed run.
+M7 to M9 run at the 5.4 um pitch of M6. Dense M7 straps add M6 to M7 vias
+near every cell, and narrow ones take about half the M7 tracks that wide ones
+would.
+
+Sign-off's static drop analysis of the routed layout gives the figures below.
+They are estimates, because the macros' power is the figure that the
+specification assumes (3 mW per 256x128, 1 mW per 256x32).
 
 .. list-table::
    :header-rows: 1
 
-   * - grid above M6
-     - VDD drop
-     - VSS drop
-   * - M7 0.544 um at 10.8 um, M8 and M9 at 10.8 um
-     - 2.32%
-     - 2.36%
-   * - M8 and M9 at 5.4 um
-     - 2.12%
-     - 2.02%
-   * - M7 0.544 um at 5.4 um
-     - 1.79%
-     - 1.76%
-   * - M7 0.288 um at 5.4 um, M8 and M9 at 5.4 um (used)
-     - 1.75%
-     - 1.89%
-
-The first grid left too little margin for the clock tree against the 2.5%
-limit. Denser M7 straps help most, because they add M6 to M7 vias near every
-cell. Narrow M7 straps at the shorter pitch take about half the M7 tracks that
-wide ones would, and M8 and M9 carry no signals.
+   * - figure (sign-off, run R09)
+     - value
+     - limit
+   * - VDD drop
+     - 0.543% (3.8 mV)
+     - 2.5%
+   * - VSS drop
+     - 0.746% (5.22 mV)
+     - 2.5%
+   * - power
+     - 137.7 mW
+     - 
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -778,8 +839,8 @@ The hub region and the two pass-through fences hold their cells during
 placement only. Before the clock tree they are removed, because the router
 places every cell that the tree builder or a repair adds outside any region.
 With them in place the leaf buffers of the hub and the fences stood up to
-45 um from their registers, and the tree of ``clk`` had 96 ps of skew; without
-them it has 26 ps.
+45 um from their registers, and the tree of ``clk`` had 96 ps of skew. Without
+them it had 26 ps (run R07).
 
 - ``clk`` and ``pclk`` each get one tree of BUFx4 to BUFx16f, with no skew
   spent on timing, so that the registers on port paths stay near the mean
@@ -793,17 +854,61 @@ them it has 26 ps.
   count from the registers' mean arrival at each corner.
 - Setup is repaired at SS and hold at SS and FF, after the tree on placement
   wires and again on the global routes, and once more on extracted wires
-  after detailed routing.
+  after detailed routing. Setup keeps 10 ps in hand after the tree, 5 ps on
+  the global routes and none on extracted wires.
+- Every hold repair keeps 10 ps in hand, because sign-off read hold up to
+  5.4 ps worse than the flow's own extraction at FF in run R09.
+- Every electrical repair keeps 20% of the slew and load limits in hand, for
+  what routed and extracted wires add. It frees ``scan_en`` and
+  ``test_mode`` for the call, because the constraints hold them at their
+  functional values and the timer would otherwise give their trees no slew.
 - Wire estimates at every stage use the kit's extraction rules. With the
   kit's per-layer values alone, global routing raised the long branches of the
-  tree by up to 55 ps over what the tree builder had balanced.
+  tree by up to 55 ps over what the tree builder had balanced (run R07).
 
 Global routing holds back 25% of M2 and M3, where the cells' pins are, and 15%
-of M4 to M7. Detailed routing starts only from a global route without
-overflow. The kit's technology LEF has no antenna rules, so no diodes are
-inserted. After routing, every gap in the rows gets a filler cell. Decap cells
-are not used, because placed after routing they can break the spacing to
-wires.
+of M4 to M7. Detailed routing may start from a global route with up to 100
+tracks of overflow. What remains is one track over on single gcell edges, at
+the link macros' pin edges and in the hub's north-west, which neither a
+taller hub region nor more rounds of congestion repair removed, and which the
+detailed router clears. In run R10 global routing ended with 45 tracks (48
+after its first pass), and detailed routing with no marker. The kit's
+technology LEF has no antenna rules, so no diodes are inserted.
+
+ECO stage
+~~~~~~~~~
+
+A last stage repairs the routed layout on its extracted wires and fills the
+rows:
+
+- slew and load are repaired with ``scan_en`` and ``test_mode`` freed and 20%
+  of the limits in hand, then setup at SS with no margin;
+- hold is not repaired again, because the routed repair's 10 ps covers these
+  few changes, and a hold repair in this stage padded 2,407 endpoints that
+  already met the margin (run R09);
+- legalization moves only the new and resized cells (14 in run R10);
+- the rows are filled with decap cells, the widest that fits first, and with
+  fillers for the odd gaps that the decap widths leave;
+- a last detailed route draws around the decap cells' M1.
+
+The final stage gives any gap still left a filler of its neighbours'
+threshold voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances of the final layout (run R10)
+     - count
+   * - cells and macros
+     - 108,367
+   * - taps
+     - 12,104
+   * - decap cells
+     - 109,220
+   * - fillers
+     - 43,222
+   * - all
+     - 272,913
 
 Scan
 ~~~~
@@ -817,15 +922,16 @@ curve over the die and cut into pieces of equal length. Chains 0 to 14 hold the
 ``scan_in[i]`` to ``scan_out[i]``, which a buffer drives from the last
 flip-flop. No chain ends on the first stage of a synchronizer, that is on a
 register whose D comes from ``rst_n``, ``presetn`` or a register of the other
-clock. At the first synthesis the ``clk`` chains hold 1,118 or 1,119
-flip-flops and the ``pclk`` chain 72.
+clock. In run R10 the ``clk`` chains hold 1,088 or 1,089 flip-flops and the
+``pclk`` chain 72.
 
 RTL freeze
 ----------
 
 The RTL is frozen from the commit that declares it in the README. The routed
-run R07 and the whole sign-off run R08 called for no change to it: their
-findings were settled in the flow (port buffers, macro spacing) and in the
-sign-off configuration (unread inputs that this specification ignores). From
+runs R07 to R10 called for no change to it. Their findings were settled in the
+flow (port buffers, macro spacing, repair margins, the ECO stage, the memory
+views and pin stubs) and in the sign-off configuration (unread inputs that
+this specification ignores, the memory views). From
 the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.

@@ -76,9 +76,9 @@ puts "route: M4 stubs on $stubs unused macro outputs"
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1
 
 # ROUTED TIMING
-# Hold keeps 10 ps in hand: sign-off read hold 1.6 ps worse than the flow's
-# extraction at FF, and a block's hold reads 4 to 6 ps worse again in the
-# chip's flat timing.
+# Hold keeps 10 ps in hand, because sign-off read hold up to 5.4 ps worse than
+# the flow's extraction at FF in run R09, and a block's hold can read a few
+# picoseconds worse again in the chip's flat timing.
 if {[info procs routed_timing_repair] ne ""} {
   routed_timing_repair 0 10
 }
