@@ -41,8 +41,9 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# A release run adds SIGNOFF_FLAGS=--record (and --release once nothing is open).
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_DIR=build/scan_final

@@ -116,6 +116,14 @@ picture: place
 	@command -v convert >/dev/null || { apt-get update && apt-get install -y imagemagick; }
 	convert $(PNR_DIR)/place.png -resize 800x $(RUN_PICTURE)
 
+# The README's picture of the final layout, 800 pixels wide.
+README_PICTURE ?= runs/final_small.png
+.PHONY: readme-picture
+readme-picture:
+	@test -s $(PNR_DIR)/final.png || { echo "readme-picture: run make final-picture first"; exit 1; }
+	@command -v convert >/dev/null || { apt-get update && apt-get install -y imagemagick; }
+	convert $(PNR_DIR)/final.png -resize 800x $(README_PICTURE)
+
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts. The stream runs
 # again only when the DEF or the script changes.
