@@ -98,3 +98,12 @@ Each run has a record beside this file.
      - 0 router markers; deck 354 in 2 rules
      - 15,344
      - r09_eco.rst
+   * - R10
+     - memory views and M4 stubs, whole sign-off run with the audit
+     - +32.2 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 45 at global route
+     - 0 router markers; deck passes (154 windows)
+     - 15,377
+     - r10_signoff.rst

@@ -9,81 +9,87 @@ queue, with per-VL credits and per-priority pause. A 576-bit pass-through bus
 of the neighbour port crosses it from south to north. The block is one flat
 level, `eqs` (top `eqs_top`), on ASAP7 at 900 MHz, with `NUM_QUEUES` = 24.
 
-![Routed layout of run R09](runs/r09_final.png)
+![Routed layout of run R10](runs/r10_final_small.png)
 
-The picture is the routed layout of run R09: sixteen data macros in four slice
+The picture is the routed layout of run R10 (full size in
+`runs/r10_final.png`): sixteen data macros in four slice
 groups, the four link macros in the centre of the hub, and the pass-through
 corridor between the slice pairs, with the signal wiring on M2 to M7.
 
 ## Status
 
-The layout figures below come from the flow at commit `a621323` (run R09,
+The layout figures below come from the flow at commit `52a22d5` (run R10,
 routed, repaired by the ECO stage, filled and streamed to GDS), the sign-off
-figures from the whole `signoff run` on that layout (R09, recorded in
-`runs/signoff.csv`), and the bench figures from the bench at the latest
-commit. The block is routed and is **not signed off**, and release 1.0 is not
-made: the items in `signoff/pending` are open.
+figures from the whole `signoff run` on that layout (R10, started at commit
+`709faa8` with `--record`), and the bench figures from the bench at the
+latest commit. The whole run has passed every check that it has judged so far. The audit behind `sdc`, `exceptions`, `constrained` and `clocks` was still running when these figures were written, so the block is **not signed off** yet, and release 1.0 is not made.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off +28.5 ps in `func` (TT +225.1, FF +282.3); the flow's own extraction +13.9 ps | R09 |
-| hold at SS and FF | >= 0 | sign-off +26.2 ps at SS, +4.7 ps at FF, both modes; the flow's own extraction +26.5 ps (SS), +10.1 ps (FF), with a 10 ps repair margin | R09 |
-| modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.4 ns, hold as in `func` | R09 |
-| grant loop, link chase loop, SRAM read | one cycle each | routed +35.5, +228.4, +461.6 ps (flow's extraction) | R09 |
-| clock-pin slew at TT | at most 60 ps | not judged by sign-off (`clocks`, its audit ran out of time); the flow's own figure is at most 56.6 ps at SS | R09 |
-| registers on port paths | near the mean clock arrival | not judged by sign-off (`clocks`); the flow's own figure is within 21.7 ps of the mean at SS and FF | R09 |
-| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`): worst slew 0.253 ns of 0.32 at SS, every port buffered | R09 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off +32.2 ps in `func` (TT +207.1, FF +264.4); the flow's own extraction +16.7 ps | R10 |
+| hold at SS, TT and FF | >= 0 | sign-off +23.8 ps at SS, +14.7 ps at TT, +8.0 ps at FF, both modes; the flow's own extraction +24.1 ps (SS), +10.0 ps (FF), with a 10 ps repair margin | R10 |
+| modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.45 ns, hold as in `func` | R10 |
+| grant loop, link chase loop, SRAM read | one cycle each | routed +46.3, +236.4, +457.9 ps (flow's extraction) | R10 |
+| clock-pin slew at TT | at most 60 ps | not judged yet by sign-off (`clocks`); the flow's own session at TT reads 58.2 ps at worst (65.4 ps at SS), at the clock gate `u_buffer.g_chan[2].u_read_gate.u_icg` | R10 |
+| registers on port paths | within 30 ps of the mean clock arrival | not judged yet by sign-off (`clocks`); the flow's own figure is within 18.5 ps of the mean at SS and FF | R10 |
+| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.252 ns of 0.32 at SS, every port buffered | R10 |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
-| size | about 50,000 instances (estimate at 32 queues) | 86,848 instances at synthesis; the planned size is corrected to about 87,000 at 24 queues, derived by unit in `doc/plan.rst` | R02, `scripts/size_by_unit.py` |
+| size | about 50,000 instances (estimate at 32 queues) | 86,848 instances at synthesis of the frozen RTL; the planned size is corrected to about 87,000 at 24 queues, derived by unit in the plan (section Size) | R04, `scripts/size_by_unit.py` |
 | `NUM_QUEUES` | 24 to 40 | 24 | R01, R02 |
-| starting utilization | 52% | 52.01% | R09 |
-| outline | about 1.6:1 | die 345.006 x 216.000 um (74,521 um2), 1.597:1, within the locked goal; core 340.686 x 211.680 um | R09 |
-| SLVT share | at most 35% of instances | 14.0% of the final cells | R09 |
-| macro area | 23,876.2 um2 | 23,876.2 um2 | R09 |
-| no 256x256 macro in netlist or layout | none | none in the netlist, placed and final DEF | R09 |
-| signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R09 |
-| static IR drop | within 2.5% per rail | VDD 0.543% (3.8 mV), VSS 0.746% (5.22 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R09 |
-| power | | 137.7 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R09 |
-| DRC | no class beyond a stock block's | fails (open): M4.S.2 (350 markers, pins against the macros' own supply bars) and M4.W.5 (4, unused link macro outputs) | R09 |
-| LVS | clean | passed (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R09 |
-| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R09, `make scan-sim-final` |
-| no unknown control output after reset | none | none in the four-state run | `make fourstate` |
+| starting utilization | 52% | 52.01% | R10 |
+| outline | about 1.6:1 | die 345.006 x 216.000 um (74,521 um2), 1.597:1, within the locked goal; core 340.686 x 211.680 um | R10 |
+| SLVT share | at most 35% of instances | 19.2% of the final cells (20,752 of 108,347) | R10 |
+| macro area | 23,876.2 um2 | 23,876.2 um2 | R10 |
+| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R10 |
+| signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R10 |
+| static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R10 |
+| power | | not yet reported by R10; 137.7 mW at TT on the `workload` test in R09, 103.8 mW of it the macros' estimate | R10 |
+| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); a second draw of other windows: running | R10 |
+| LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R10 |
+| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R10, `make scan-sim-final` |
+| no unknown control output after reset | none | none in the four-state run | R10, `make fourstate` |
 | RTL coverage by the bench | 90% of lines and branches | 99.6% of lines, 99.0% of branches | CI `bench` step |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | CI `bench` step |
-| layout instances | | 273,844 (108,268 cells and macros, 12,104 taps, 109,200 decap cells, 44,272 fillers) | R09 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | R10 |
+| layout instances | | 272,913 (108,367 cells and macros, 12,104 taps, 109,220 decap cells, 43,222 fillers) | R10 |
 
 Closed: the specification (`doc/`), the queue manager models, the RTL at full
 size, the testbench and reference model with coverage and mutants,
 constraints for both modes, the floorplan, power grid, scan insertion,
 placement, clock tree, global and detailed routing, the routed ECO stage, fill
 and GDS, the hand-off views and pin order with their checks, the project's own
-checks, and CI through placement. Sign-off passes every check that it judged
-in R09 except `drc`.
+checks, and CI through placement. Sign-off R10 passes `lock`, `rebuilt`,
+`size`, `design`, `placement`, `structure`, `grid`, `crossings`, `equiv`,
+`lvs`, `bench`, `rtl`, `coverage`, `macros`, `parasitics`, `electrical`,
+`slack`, `corners`, `power`, `ir`, `gatesim`, `routing`, `drc` and `mutants`;
+`frozen` and `antenna` do not apply. The two DRC rules that failed in R08 and
+R09 (M4 spacing at the memories' pins, M4 width at unused link macro outputs)
+are fixed in the flow (run record R10).
 
 Open:
 
-- `drc`: two rules of the kit's DRC deck. M4 spacing (350 markers) lies
-  inside the memory macros' own views: pins that end 24 nm from the macro's
-  M4 supply bar on the same track, where the deck asks 40 nm. A lone macro
-  with no wire shows them, so no routing change removes them. M4 width (4
-  markers) is at two unused link macro outputs that get no wire; an M4 stub
-  on each unused output cleared them in a trial and is the next flow change.
-- `sdc`, `exceptions`, `constrained`, `clocks`: not judged. Their audit
-  searches from every port bit twice, about five hours on this netlist, and
-  R09's 180 minute time-out ended it. `patience = 6` is set for the next
-  whole run. The clock slew and port register figures above are the flow's
-  own until then.
-- Global route ends with 53 tracks of overflow, one track over on single
+- `sdc`, `exceptions`, `constrained`, `clocks`: R10's audit (patience = 6)
+  was still running when this was written. Its first pass over the port bits
+  of `func` at SS took about two and a half hours. These four have no pending
+  row, since the run is expected to judge them.
+- Global route ends with 45 tracks of overflow, one track over on single
   gcell edges at the link macros' pin edges and in the hub's north-west, and
-  detailed routing starts from up to 100 tracks (run R07), ending with no
-  router marker.
-- Hold at FF is +4.7 ps at sign-off, 5.4 ps under the flow's own figure on the
-  same input path; the flow's 10 ps margin covers it, but a block's hold can
-  read a few picoseconds worse in the chip's flat timing.
-- One mutant in the control draw survives: entry 7 of bank 2's link write
-  buffer. The buffer never holds more than 6 entries, because the writer stops
-  at 4, so no test can reach it (the check allows it: 19 of 20 caught).
+  detailed routing starts from up to 100 tracks, ending with no router
+  marker (R10). Taller hub regions, routability-driven placement, density
+  strips at the link macros and more global route rounds were tried (run
+  R07), and the row stays in `signoff/pending`.
+- The layout is made with the flow's own copies of the two memories' LEF
+  views, whose M4 supply bars start 24 nm further from the pins than the
+  kit's, so that a pin on a bar's track meets the deck's 40 nm line-end
+  spacing (see the integration notes, section Estimates). The memories' own
+  layouts, supplied at assembly, must keep that clearance.
+- One mutant in the control draw survives (R10, number 97): the row address
+  of entry 7 of bank 2's link write buffer. The buffer never holds more than
+  6 entries, because the writer stops at 4 (the plan, section Link write
+  buffer), so no test can reach it. A bench probe, outside the repository,
+  counted at most 6 entries in every bank over all 12 tests, and the
+  `buffer` test holds entries across reads of every bank. The check allows
+  it (19 of 20 caught).
 
 ## Hand-off views
 
@@ -107,7 +113,7 @@ rebuilt ones.
 ## RTL freeze
 
 The RTL is frozen as it stands since commit `df0aea5`, its last change. The
-routed runs R07 to R09 called for no change to it: their findings were
+routed runs R07 to R10 called for no change to it: their findings were
 settled in the flow (port buffers, macro spacing) and in the sign-off
 configuration (unread inputs that the interface note ignores). From now on an
 RTL change needs a reason from a report, a review or a failing test, named in
@@ -133,12 +139,15 @@ and `make model` for the Murphi models of the queue manager (outside CI).
 
     make signoff
 
-rebuilds the level from the RTL to GDS (about 12 minutes on 8 threads) and
+rebuilds the level from the RTL to GDS (about 14 minutes on 8 threads) and
 the hand-off views, then runs the four-state reset run, the scan shift through
 every chain of the final netlist, the macro, threshold, pin order and view
-checks on the final layout and a whole `signoff run` (R09 took almost four
-hours with the audit cut off at three). It runs outside CI, and prints
-how many of these steps passed.
+checks on the final layout and a whole `signoff run`. Its audit of the
+constraints searches from every port bit twice and takes about five hours, so
+the whole run takes between five and six. It runs outside CI, and prints how
+many of these steps passed. `make signoff SIGNOFF_FLAGS=--record` records the
+run's figures in `runs/signoff.csv`, and `make readme-picture` writes the
+README's picture of the final layout.
 
 The project needs the installed tools named in `tools/README.rst`, the ASAP7
 platform of OpenROAD-flow-scripts, OpenROAD and KLayout (pictures and the GDS
