@@ -99,7 +99,7 @@ Each run has a record beside this file.
      - 15,344
      - r09_eco.rst
    * - R10
-     - memory views and M4 stubs, whole sign-off run with the audit
+     - memory views and M4 stubs, whole sign-off run, SIGNOFF PASS
      - +32.2 (sign-off)
      - 0
      - +8.0 (FF, sign-off)

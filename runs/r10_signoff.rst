@@ -4,9 +4,10 @@ R10: memory views and pin stubs for the DRC deck, first whole run with the audit
 R10 is the flow of commit ``52a22d5`` (``make final gds``, 8 threads, about
 14 minutes from the floorplan), with the whole ``signoff run`` recorded on its
 layout (``-j 6 --record``, started from commit ``709faa8``, whose views were
-rebuilt from this layout). Every check that the run has judged so far
-passes, ``drc`` among them. Its audit (``sdc``, ``exceptions``,
-``constrained``, ``clocks``) was still running when this record was written.
+rebuilt from this layout). The run ended with SIGNOFF PASS after 16,171 s:
+29 checks passed, and ``frozen``, ``antenna``, ``levels``, ``faults`` and
+``record`` (its first figures, written to ``runs/signoff.csv``) do not apply.
+With ``patience = 6`` the audit finished in about four and a half hours.
 
 Cause and fix
 -------------
@@ -81,7 +82,12 @@ buffer and another clock gate over 100 um apart (31 fF of wire). At TT, which
 read 58.2 ps there, and no clock pin over 60 ps. A trial that buffered clock
 wires over 70 um after the tree (in a scratch copy of the clock tree stage)
 lowered the SS figure only to 62.4 ps and moved the port registers to 87 ps
-from the mean arrival, against 30 ps allowed, so it was not taken.
+from the mean arrival, against 30 ps allowed, so it was not taken. A second
+trial that let the tree builder place buffers at most 60 um apart
+(``-distance_between_buffers 60``) added about 100 ps of latency and raised
+the worst clock slew at SS to 75.6 ps on 47 pins over 60 ps (clock gates of
+the configuration registers), with 65 tracks of overflow at global route, so
+it was not taken either.
 
 .. image:: r10_final.png
 
@@ -120,7 +126,11 @@ Sign-off summary
      - pass
    * - sdc, exceptions, constrained, clocks
      - time-out at 180 minutes
-     - running
+     - pass (21, 3, 19 and 16 items); clock slew 32.6 ps, port registers
+       within 21.3 ps of the mean, clock skew 35.9 ps
+   * - power
+     - 137.7 mW
+     - 138.0 mW (103.8 mW of it the macros' estimate)
 
 From ``build/signoff/eqs`` (report lines):
 
@@ -132,6 +142,12 @@ From ``build/signoff/eqs`` (report lines):
    PASS  drc          3 of 3 items passed, 5603 s
            note: the deck ran on 154 of the die's 770 windows; --seed draws others
    PASS  mutants      2 of 2 items passed, 5761 s
+   PASS  exceptions   3 of 3 items passed, 16166 s
+   PASS  clocks       16 of 16 items passed, 16167 s
+   PASS  constrained  19 of 19 items passed, 16167 s
+           note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+   PASS  sdc          21 of 21 items passed, 16171 s
+   SIGNOFF PASS eqs: 29 passed; not applicable: frozen, antenna, levels, faults, record
            note: survivor 97 (control): rtl/eqs_qmgr.sv:407: bit 0 of a constant
            inverted in 'if (read_here) begin', in the logic of u_qmgr.lwb_row
 
@@ -157,12 +173,14 @@ accepts at most 12.
 Not checked or failed
 ---------------------
 
-- The audit (``sdc``, ``exceptions``, ``constrained``, ``clocks``) was not
-  finished when this was written.
-- ``drc`` judged 154 of the die's 770 windows, the sign-off command's draw. A
-  second draw (``--seed 2``) was started on the same GDS.
-- The clock slew figures at TT above are the flow's own until ``clocks`` is
-  judged.
+- ``drc`` judged 154 of the die's 770 windows, the sign-off command's draw.
+  A second draw (``--only drc --seed 2``, 3,112 s) on the same GDS passed
+  too. The other windows were not checked.
+- ``clocks`` reads 32.6 ps of clock slew, where the flow's own session at TT
+  reads 58.2 ps at a clock gate's clock pin; the flow's figure takes every
+  clock pin, gates included.
+- The run was made on the working tree of commit ``709faa8`` with the layout
+  built by ``make``, not from a clean clone, so it is not the release run.
 - Own scripts on this layout, each run alone with ``make``: four-state run,
   scan shift through all 16 chains of the final netlist (16,397 flip-flops),
   no 256x256 macro, floorplan, SLVT (19.2%), pin order (2,438 pins) and the

@@ -22,7 +22,10 @@ The layout figures below come from the flow at commit `52a22d5` (run R10,
 routed, repaired by the ECO stage, filled and streamed to GDS), the sign-off
 figures from the whole `signoff run` on that layout (R10, started at commit
 `709faa8` with `--record`), and the bench figures from the bench at the
-latest commit. The whole run has passed every check that it has judged so far. The audit behind `sdc`, `exceptions`, `constrained` and `clocks` was still running when these figures were written, so the block is **not signed off** yet, and release 1.0 is not made.
+latest commit. R10 ended with **SIGNOFF PASS**: 29 checks passed, and
+`frozen`, `antenna`, `levels`, `faults` and `record` (first figures written)
+do not apply. Release 1.0 is not made yet: it needs `make signoff` from a
+clean clone of main, recorded, which takes about six hours.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -30,8 +33,8 @@ latest commit. The whole run has passed every check that it has judged so far. T
 | hold at SS, TT and FF | >= 0 | sign-off +23.8 ps at SS, +14.7 ps at TT, +8.0 ps at FF, both modes; the flow's own extraction +24.1 ps (SS), +10.0 ps (FF), with a 10 ps repair margin | R10 |
 | modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.45 ns, hold as in `func` | R10 |
 | grant loop, link chase loop, SRAM read | one cycle each | routed +46.3, +236.4, +457.9 ps (flow's extraction) | R10 |
-| clock-pin slew at TT | at most 60 ps | not judged yet by sign-off (`clocks`); the flow's own session at TT reads 58.2 ps at worst (65.4 ps at SS), at the clock gate `u_buffer.g_chan[2].u_read_gate.u_icg` | R10 |
-| registers on port paths | within 30 ps of the mean clock arrival | not judged yet by sign-off (`clocks`); the flow's own figure is within 18.5 ps of the mean at SS and FF | R10 |
+| clock-pin slew at TT | at most 60 ps | pass (sign-off `clocks`, 16 of 16): 32.6 ps; the flow's own session at TT reads 58.2 ps at worst on a clock gate's clock pin (`u_buffer.g_chan[2].u_read_gate.u_icg`) | R10 |
+| registers on port paths | within 30 ps of the mean clock arrival | pass (sign-off `clocks`): within 21.3 ps of the mean; clock skew 35.9 ps, latency 306 ps at SS | R10 |
 | slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.252 ns of 0.32 at SS, every port buffered | R10 |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
@@ -44,8 +47,8 @@ latest commit. The whole run has passed every check that it has judged so far. T
 | no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R10 |
 | signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R10 |
 | static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R10 |
-| power | | not yet reported by R10; 137.7 mW at TT on the `workload` test in R09, 103.8 mW of it the macros' estimate | R10 |
-| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); a second draw of other windows: running | R10 |
+| power | | 138.0 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R10 |
+| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); a second draw of other windows (`--seed 2`) also passes | R10 |
 | LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R10 |
 | scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R10, `make scan-sim-final` |
 | no unknown control output after reset | none | none in the four-state run | R10, `make fourstate` |
@@ -61,17 +64,19 @@ and GDS, the hand-off views and pin order with their checks, the project's own
 checks, and CI through placement. Sign-off R10 passes `lock`, `rebuilt`,
 `size`, `design`, `placement`, `structure`, `grid`, `crossings`, `equiv`,
 `lvs`, `bench`, `rtl`, `coverage`, `macros`, `parasitics`, `electrical`,
-`slack`, `corners`, `power`, `ir`, `gatesim`, `routing`, `drc` and `mutants`;
-`frozen` and `antenna` do not apply. The two DRC rules that failed in R08 and
+`slack`, `corners`, `power`, `ir`, `gatesim`, `routing`, `drc`, `mutants`,
+`sdc`, `exceptions`, `constrained`, `clocks` and `goals`, and its figures are
+recorded in `runs/signoff.csv`. The two DRC rules that failed in R08 and
 R09 (M4 spacing at the memories' pins, M4 width at unused link macro outputs)
 are fixed in the flow (run record R10).
 
 Open:
 
-- `sdc`, `exceptions`, `constrained`, `clocks`: R10's audit (patience = 6)
-  was still running when this was written. Its first pass over the port bits
-  of `func` at SS took about two and a half hours. These four have no pending
-  row, since the run is expected to judge them.
+- Release 1.0: the recorded `make signoff` from a clean clone of main, and
+  the views and README of that run. R10 ran on the working tree of commit
+  `709faa8` with its layout built by `make`, not from a clean clone.
+- The hold margin at FF is thin: +8.0 ps at sign-off, and a block's hold can
+  read a few picoseconds worse in the chip's flat timing.
 - Global route ends with 45 tracks of overflow, one track over on single
   gcell edges at the link macros' pin edges and in the hub's north-west, and
   detailed routing starts from up to 100 tracks, ending with no router
