@@ -123,13 +123,13 @@ drop, fed at its M9 pins, is:
      - worst instance
      - run
    * - VDD
-     - 0.543% (3.8 mV)
-     - ``hold33324`` at (52.6, 213.6) um
-     - R09, sign-off ``ir``
+     - 0.49% (3.45 mV)
+     - ``clkbuf_leaf_370_clk`` at (53.0, 213.6) um
+     - R11, sign-off ``ir``
    * - VSS
-     - 0.746% (5.22 mV)
-     - ``clkbuf_leaf_263_clk`` at (296.0, 213.3) um
-     - R09, sign-off ``ir``
+     - 0.54% (3.81 mV)
+     - ``_107029_`` at (66.3, 213.3) um
+     - R11, sign-off ``ir``
 
 These are estimates, since the macros' power is the specification's figure
 and not a measured one, and the grid is fed over all of its M9 straps.
@@ -370,8 +370,11 @@ We chose 2 ps as follows.
 - Output tables hold the timer's figures at a few loads, some of them a factor
   of eight apart, and the check interpolates linearly between them. The delay
   bends slightly over that span, which made the model up to 1.06 ps
-  pessimistic at SS and 0.60 ps at FF, later for late and earlier for early.
-  Twice the largest of these is 2 ps.
+  pessimistic at SS and 0.60 ps at FF, later for late and earlier for early,
+  when the check was written. Twice the largest of these, rounded, is 2 ps.
+  On the released layout (run R11) the largest output differences are
+  1.14 ps at SS (``eg_data[42]``) and 0.58 ps at FF (``eg_data[208]``), so
+  the tolerance now stands less than twice the largest difference above it.
 - Every fault that the check is there to find is far larger: port drivers
   counted on one side only (11 to 14 ps on every output and up to 67 ps on
   inputs), the slow clock to output in the fast view (over 100 ps), a derate

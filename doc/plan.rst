@@ -563,9 +563,11 @@ between them, the hub fills the corridor around the link macros, and egress
 leaves on the east edge. The flow derives every size below from the netlist
 when it runs, so the figures in this section are those of the synthesis of
 the frozen RTL at ``NUM_QUEUES`` = 24 (commit ``df0aea5``, 86,848 instances
-as in run R04) and of its floorplan and layout in run R10. Coordinates are
-in um from the die's lower left corner, and the core starts at 2.16 um in x
-and y.
+as in run R04) and of its floorplan and layout in run R10. The release run
+R11 rebuilt that layout from a clean clone bit for bit (the same final DEF,
+netlist and GDS), so R10's layout figures are the released layout's.
+Coordinates are in um from the die's lower left corner, and the core starts
+at 2.16 um in x and y.
 
 Outline and core
 ~~~~~~~~~~~~~~~~
@@ -819,17 +821,17 @@ specification assumes (3 mW per 256x128, 1 mW per 256x32).
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run R09)
+   * - figure (sign-off, run R11)
      - value
      - limit
    * - VDD drop
-     - 0.543% (3.8 mV)
+     - 0.49% (3.45 mV)
      - 2.5%
    * - VSS drop
-     - 0.746% (5.22 mV)
+     - 0.54% (3.81 mV)
      - 2.5%
    * - power
-     - 137.7 mW
+     - 138.0 mW (103.8 mW of it the macros' estimate)
      - 
 
 Clock tree and routing

@@ -107,3 +107,12 @@ Each run has a record beside this file.
      - 0 router markers; deck passes (154 windows)
      - 15,377
      - r10_signoff.rst
+   * - R11
+     - release 1.0: ``make signoff`` from a clean clone of ``0e54d53``, recorded, SIGNOFF PASS; layout bit for bit R10's
+     - +32.2 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 45 at global route
+     - 0 router markers; deck passes (own draw and seeds 3 to 6)
+     - 15,377
+     - r11_release.rst

@@ -9,72 +9,78 @@ queue, with per-VL credits and per-priority pause. A 576-bit pass-through bus
 of the neighbour port crosses it from south to north. The block is one flat
 level, `eqs` (top `eqs_top`), on ASAP7 at 900 MHz, with `NUM_QUEUES` = 24.
 
-![Routed layout of run R10](runs/r10_final_small.png)
+![Released layout (run R10, rebuilt bit for bit by release run R11)](runs/r10_final_small.png)
 
-The picture is the routed layout of run R10 (full size in
-`runs/r10_final.png`): sixteen data macros in four slice
+The picture is the released layout: the routed layout of run R10 (full size
+in `runs/r10_final.png`), which the release run R11 rebuilt bit for bit from
+a clean clone. It shows sixteen data macros in four slice
 groups, the four link macros in the centre of the hub, and the pass-through
 corridor between the slice pairs, with the signal wiring on M2 to M7.
 
 ## Status
 
-The layout figures below come from the flow at commit `52a22d5` (run R10,
-routed, repaired by the ECO stage, filled and streamed to GDS), the sign-off
-figures from the whole `signoff run` on that layout (R10, started at commit
-`709faa8` with `--record`), and the bench figures from the bench at the
-latest commit. R10 ended with **SIGNOFF PASS**: 29 checks passed, and
-`frozen`, `antenna`, `levels`, `faults` and `record` (first figures written)
-do not apply. Release 1.0 is not made yet: it needs `make signoff` from a
-clean clone of main, recorded, which takes about six hours.
+**Release 1.0** is commit `0e54d53`, signed off by run R11 (record
+`runs/r11_release.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of main at that commit rebuilt the level from the RTL to GDS and the
+hand-off views, passed every own step (8 passed, 0 failed) and ended its
+whole `signoff run` with **SIGNOFF PASS**: 28 checks passed, and `lock` (no
+source of the locked limits beside a clean clone; `signoff lock` passes in
+the working repository), `frozen`, `antenna`, `levels`, `faults` and
+`record` (figures written) do not apply. The clone's final DEF, netlist and
+GDS are bit for bit those of run R10, and its recorded figures equal R10's,
+so `runs/signoff.csv` is unchanged. One own item stays open in
+`signoff/pending` (global route overflow, below).
+
+The figures below name their run: R11 for sign-off and the own steps of the
+release, whose flow reports equal R10's (the same layout), and the bench for figures from the bench at the latest commit.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off +32.2 ps in `func` (TT +207.1, FF +264.4); the flow's own extraction +16.7 ps | R10 |
-| hold at SS, TT and FF | >= 0 | sign-off +23.8 ps at SS, +14.7 ps at TT, +8.0 ps at FF, both modes; the flow's own extraction +24.1 ps (SS), +10.0 ps (FF), with a 10 ps repair margin | R10 |
-| modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.45 ns, hold as in `func` | R10 |
-| grant loop, link chase loop, SRAM read | one cycle each | routed +46.3, +236.4, +457.9 ps (flow's extraction) | R10 |
-| clock-pin slew at TT | at most 60 ps | pass (sign-off `clocks`, 16 of 16): 32.6 ps; the flow's own session at TT reads 58.2 ps at worst on a clock gate's clock pin (`u_buffer.g_chan[2].u_read_gate.u_icg`) | R10 |
-| registers on port paths | within 30 ps of the mean clock arrival | pass (sign-off `clocks`): within 21.3 ps of the mean; clock skew 35.9 ps, latency 306 ps at SS | R10 |
-| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.252 ns of 0.32 at SS, every port buffered | R10 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off +32.2 ps in `func` (TT +207.1, FF +264.4); the flow's own extraction +16.7 ps | R11 |
+| hold at SS, TT and FF | >= 0 | sign-off +23.8 ps at SS, +14.7 ps at TT, +8.0 ps at FF, both modes; the flow's own extraction +24.1 ps (SS), +10.0 ps (FF), with a 10 ps repair margin | R11 |
+| modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.45 ns, hold as in `func` | R11 |
+| grant loop, link chase loop, SRAM read | one cycle each | routed +46.3, +236.4, +457.9 ps (flow's extraction) | R11 |
+| clock-pin slew at TT | at most 60 ps | pass (sign-off `clocks`, 16 of 16): 32.6 ps; the flow's own session at TT reads 58.2 ps at worst on a clock gate's clock pin (`u_buffer.g_chan[2].u_read_gate.u_icg`) | R11; the flow's TT session R10 |
+| registers on port paths | within 30 ps of the mean clock arrival | pass (sign-off `clocks`): within 21.3 ps of the mean; clock skew 35.9 ps, latency 306 ps at SS | R11 |
+| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.252 ns of 0.32 at SS, every port buffered | R11 |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
 | size | about 50,000 instances (estimate at 32 queues) | 86,848 instances at synthesis of the frozen RTL; the planned size is corrected to about 87,000 at 24 queues, derived by unit in the plan (section Size) | R04, `scripts/size_by_unit.py` |
 | `NUM_QUEUES` | 24 to 40 | 24 | R01, R02 |
-| starting utilization | 52% | 52.01% | R10 |
-| outline | about 1.6:1 | die 345.006 x 216.000 um (74,521 um2), 1.597:1, within the locked goal; core 340.686 x 211.680 um | R10 |
-| SLVT share | at most 35% of instances | 19.2% of the final cells (20,752 of 108,347) | R10 |
-| macro area | 23,876.2 um2 | 23,876.2 um2 | R10 |
-| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R10 |
-| signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R10 |
-| static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R10 |
-| power | | 138.0 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R10 |
-| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); a second draw of other windows (`--seed 2`) also passes | R10 |
-| LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R10 |
-| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R10, `make scan-sim-final` |
-| no unknown control output after reset | none | none in the four-state run | R10, `make fourstate` |
+| starting utilization | 52% | 52.01% | R11 |
+| outline | about 1.6:1 | die 345.006 x 216.000 um (74,521 um2), 1.597:1, within the locked goal; core 340.686 x 211.680 um | R11 |
+| SLVT share | at most 35% of instances | 19.2% of the final cells (20,752 of 108,347) | R11 |
+| macro area | 23,876.2 um2 | 23,876.2 um2 | R11 |
+| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R11 |
+| signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R11 |
+| static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R11 |
+| power | | 138.0 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R11 |
+| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); five more draws (`--seed 2` in R10, `--seed 3` to `6` in R11) also pass; windows that no draw took are unchecked, and their number was not counted | R11 |
+| LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R11 |
+| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R11, `make scan-sim-final` |
+| no unknown control output after reset | none | none in the four-state run | R11, `make fourstate` |
 | RTL coverage by the bench | 90% of lines and branches | 99.6% of lines, 99.0% of branches | CI `bench` step |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | R10 |
-| layout instances | | 272,913 (108,367 cells and macros, 12,104 taps, 109,220 decap cells, 43,222 fillers) | R10 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | R11 |
+| layout instances | | 272,913 (108,367 cells and macros, 12,104 taps, 109,220 decap cells, 43,222 fillers) | R11 |
 
 Closed: the specification (`doc/`), the queue manager models, the RTL at full
 size, the testbench and reference model with coverage and mutants,
 constraints for both modes, the floorplan, power grid, scan insertion,
 placement, clock tree, global and detailed routing, the routed ECO stage, fill
 and GDS, the hand-off views and pin order with their checks, the project's own
-checks, and CI through placement. Sign-off R10 passes `lock`, `rebuilt`,
+checks, CI through placement, and release 1.0. The release run R11 passes
+`rebuilt`,
 `size`, `design`, `placement`, `structure`, `grid`, `crossings`, `equiv`,
 `lvs`, `bench`, `rtl`, `coverage`, `macros`, `parasitics`, `electrical`,
 `slack`, `corners`, `power`, `ir`, `gatesim`, `routing`, `drc`, `mutants`,
-`sdc`, `exceptions`, `constrained`, `clocks` and `goals`, and its figures are
-recorded in `runs/signoff.csv`. The two DRC rules that failed in R08 and
+`sdc`, `exceptions`, `constrained`, `clocks` and `goals` (`lock`, which
+does not apply in a clean clone, passed in R10 and passes in the working
+repository), and its figures are recorded in `runs/signoff.csv`. The two DRC rules that failed in R08 and
 R09 (M4 spacing at the memories' pins, M4 width at unused link macro outputs)
 are fixed in the flow (run record R10).
 
 Open:
 
-- Release 1.0: the recorded `make signoff` from a clean clone of main, and
-  the views and README of that run. R10 ran on the working tree of commit
-  `709faa8` with its layout built by `make`, not from a clean clone.
 - The hold margin at FF is thin: +8.0 ps at sign-off, and a block's hold can
   read a few picoseconds worse in the chip's flat timing.
 - Global route ends with 45 tracks of overflow, one track over on single
@@ -88,7 +94,14 @@ Open:
   kit's, so that a pin on a bar's track meets the deck's 40 nm line-end
   spacing (see the integration notes, section Estimates). The memories' own
   layouts, supplied at assembly, must keep that clearance.
-- One mutant in the control draw survives (R10, number 97): the row address
+- DRC is judged on windows: six draws of 154 of the 770 windows passed
+  (the run's own, and `--seed 2` to `6`, runs R10 and R11). Windows that no
+  draw took were not checked, and how many they are was not counted.
+- The Liberty models agree with the block's own timing within the 2 ps that
+  the integration notes derive, but the largest difference on the released
+  layout, 1.14 ps at SS (R11), is more than half of it, so the tolerance no
+  longer holds twice the largest difference as first derived.
+- One mutant in the control draw survives (R10 and R11, number 97): the row address
   of entry 7 of bank 2's link write buffer. The buffer never holds more than
   6 entries, because the writer stops at 4 (the plan, section Link write
   buffer), so no test can reach it. A bench probe, outside the repository,
@@ -144,12 +157,14 @@ and `make model` for the Murphi models of the queue manager (outside CI).
 
     make signoff
 
-rebuilds the level from the RTL to GDS (about 14 minutes on 8 threads) and
-the hand-off views, then runs the four-state reset run, the scan shift through
-every chain of the final netlist, the macro, threshold, pin order and view
-checks on the final layout and a whole `signoff run`. Its audit of the
-constraints searches from every port bit twice and takes about five hours, so
-the whole run takes between five and six. It runs outside CI, and prints how
+rebuilds the level from the RTL to GDS (6 minutes on 8 threads in R11, 14 in
+R10 on an earlier machine) and the hand-off views, then runs the four-state
+reset run, the scan shift through every chain of the final netlist, the
+macro, threshold, pin order and view checks on the final layout and a whole
+`signoff run`. Its audit of the constraints searches from every port bit
+twice and is the longest check: the whole run took 2 h 22 min in R11 and
+4 h 30 min in R10, so `make signoff` takes between 2.5 and 5 hours by
+machine. It runs outside CI, and prints how
 many of these steps passed. `make signoff SIGNOFF_FLAGS=--record` records the
 run's figures in `runs/signoff.csv`, and `make readme-picture` writes the
 README's picture of the final layout.
