@@ -113,6 +113,6 @@ Each run has a record beside this file.
      - 0
      - +8.0 (FF, sign-off)
      - 45 at global route
-     - 0 router markers; deck passes (own draw and seeds 3 to 6)
+     - 0 router markers; deck passes (own draw and seeds 3 to 10)
      - 15,377
      - r11_release.rst

@@ -142,12 +142,13 @@ nothing was compared (see the last section).
 Extra DRC draws
 ---------------
 
-The sign-off command's ``drc`` draws 154 of the die's 770 windows. Four more
-draws ran on a copy of the clone's GDS, two at a time beside the release
-run's audit, each with its own output folder
+The sign-off command's ``drc`` draws 154 of the die's 770 windows. Eight more
+draws ran on a copy of the clone's GDS, seeds 3 to 6 two at a time beside
+the release run's audit and seeds 7 to 10 one at a time beside the
+``--release`` run below, each with its own output folder
 (``signoff run signoff/eqs.toml --only drc --seed N -j 4 --out
 build/signoff/drcN``). With R10's draw of ``--seed 2`` on the same layout,
-six draws have now passed:
+ten draws have now passed:
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +181,24 @@ six draws have now passed:
      - R11
      - PASS, 3 of 3 (1,611 s)
      - 178,960 in 14 rules
+   * - ``--seed 7``
+     - R11
+     - PASS, 3 of 3 (1,687 s)
+     - 180,759 in 14 rules
+   * - ``--seed 8``
+     - R11
+     - PASS, 3 of 3 (1,660 s)
+     - 183,552 in 14 rules
+   * - ``--seed 9``
+     - R11
+     - PASS, 3 of 3 (1,594 s)
+     - 183,136 in 14 rules
+   * - ``--seed 10``
+     - R11
+     - PASS, 3 of 3 (1,520 s)
+     - 180,399 in 14 rules
 
-Each draw judges 154 windows, so the six make 924 window judgements over
+Each draw judges 154 windows, so the ten make 1,540 window judgements over
 the die's 770 windows. The draws overlap, and the number of distinct windows
 that they judged was not counted, so some windows may still be unchecked.
 
@@ -193,7 +210,7 @@ Not checked or failed
   needs the source beside the repository, which a clean clone does not
   have. In the working repository ``signoff lock`` gives LOCK PASS on the
   same copy (commit ``0e54d53``).
-- DRC judged the windows of the six draws named above; windows that no draw
+- DRC judged the windows of the ten draws named above; windows that no draw
   took were not checked, and their number is not known.
 - ``--release`` was not run, because one own item stays open in
   ``signoff/pending``: global route ends with 45 tracks of overflow before

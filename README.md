@@ -55,7 +55,7 @@ release, whose flow reports equal R10's (the same layout), and the bench for fig
 | signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R11 |
 | static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R11 |
 | power | | 138.0 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R11 |
-| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); five more draws (`--seed 2` in R10, `--seed 3` to `6` in R11) also pass; windows that no draw took are unchecked, and their number was not counted | R11 |
+| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); nine more draws (`--seed 2` in R10, `--seed 3` to `10` in R11) also pass; windows that no draw took are unchecked, and their number was not counted | R11 |
 | LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R11 |
 | scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R11, `make scan-sim-final` |
 | no unknown control output after reset | none | none in the four-state run | R11, `make fourstate` |
@@ -94,8 +94,8 @@ Open:
   kit's, so that a pin on a bar's track meets the deck's 40 nm line-end
   spacing (see the integration notes, section Estimates). The memories' own
   layouts, supplied at assembly, must keep that clearance.
-- DRC is judged on windows: six draws of 154 of the 770 windows passed
-  (the run's own, and `--seed 2` to `6`, runs R10 and R11). Windows that no
+- DRC is judged on windows: ten draws of 154 of the 770 windows passed
+  (the run's own, and `--seed 2` to `10`, runs R10 and R11). Windows that no
   draw took were not checked, and how many they are was not counted.
 - The Liberty models agree with the block's own timing within the 2 ps that
   the integration notes derive, but the largest difference on the released
