@@ -108,7 +108,7 @@ Each run has a record beside this file.
      - 15,377
      - r10_signoff.rst
    * - R11
-     - release 1.0: ``make signoff`` from a clean clone of ``0e54d53``, recorded, SIGNOFF PASS; layout bit for bit R10's
+     - release 1.0: ``make signoff`` from a clean clone of ``0e54d53``, recorded, SIGNOFF PASS, and ``--release`` SIGNOFF PASS; layout bit for bit R10's
      - +32.2 (sign-off)
      - 0
      - +8.0 (FF, sign-off)

@@ -139,6 +139,32 @@ power and IR) are those of R10:
 The ``lock`` line of the clone's report is left out above; it says why
 nothing was compared (see the last section).
 
+The ``--release`` run
+---------------------
+
+After the release run, ``signoff run signoff/eqs.toml --release -j 4 --out
+build/signoff/release`` ran in the working repository on a copy of the
+clone's build (synthesis, layout and views of the release), with the
+configuration, constraints, RTL, bench and committed views of ``0e54d53``
+(the commits after it change only documents). It took 8,496 s and ended
+with **SIGNOFF PASS** under the release bars (``report.json``: ``release``
+true): 30 checks passed, and ``frozen``, ``antenna``, ``levels`` and
+``faults`` do not apply. ``lock`` passed here (2 of 2), and ``record``
+compared the 17 measured figures with ``runs/signoff.csv`` and passed
+(19 of 19). The one row in ``signoff/pending``, global route overflow, is
+the project's own and is not judged by the sign-off command; it stays open.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 6 s
+   PASS  drc          3 of 3 items passed, 4999 s
+   PASS  mutants      2 of 2 items passed, 5178 s
+   PASS  sdc          21 of 21 items passed, 8496 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eqs: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Extra DRC draws
 ---------------
 
@@ -212,9 +238,11 @@ Not checked or failed
   same copy (commit ``0e54d53``).
 - DRC judged the windows of the ten draws named above; windows that no draw
   took were not checked, and their number is not known.
-- ``--release`` was not run, because one own item stays open in
-  ``signoff/pending``: global route ends with 45 tracks of overflow before
-  detailed routing, which ends with no router marker (run R10).
+- One own item stays open in ``signoff/pending``: global route ends with 45
+  tracks of overflow before detailed routing, which ends with no router
+  marker (run R10). The ``--release`` run above does not judge it.
+- The ``--release`` run was made in the working repository on a copy of the
+  clone's build, not in the clean clone itself.
 - Hold at FF is +8.0 ps at sign-off, a thin margin: a block's hold can read
   a few picoseconds worse in the chip's flat timing.
 - The flow's own session at TT reads 58.2 ps of clock slew at one clock

@@ -28,8 +28,11 @@ source of the locked limits beside a clean clone; `signoff lock` passes in
 the working repository), `frozen`, `antenna`, `levels`, `faults` and
 `record` (figures written) do not apply. The clone's final DEF, netlist and
 GDS are bit for bit those of run R10, and its recorded figures equal R10's,
-so `runs/signoff.csv` is unchanged. One own item stays open in
-`signoff/pending` (global route overflow, below).
+so `runs/signoff.csv` is unchanged. A `signoff run --release` on the same
+build and commit also ended with **SIGNOFF PASS** under the release bars
+(30 checks passed, `lock` and `record` among them; R11's record). One own
+item stays open in `signoff/pending` (global route overflow, below), which
+the sign-off command does not judge.
 
 The figures below name their run: R11 for sign-off and the own steps of the
 release, whose flow reports equal R10's (the same layout), and the bench for figures from the bench at the latest commit.
