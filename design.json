@@ -20,6 +20,9 @@
     "rtl/eqs_top.sv"
   ],
   "inc": [],
+  "defines": {
+    "EQS_NUM_QUEUES": 24
+  },
   "clocks": [
     {
       "port": "clk",
@@ -51,6 +54,9 @@
       "tb/eqs_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "EQS_TB_QUEUES": 24
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [

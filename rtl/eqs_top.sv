@@ -1,6 +1,14 @@
 // Egress scheduler of one gateway port.
+
+// The queue count of a level is selected by the level's design description,
+// which defines EQS_NUM_QUEUES for every tool that reads the RTL; without it
+// the count is that of the level eqs.
+`ifndef EQS_NUM_QUEUES
+`define EQS_NUM_QUEUES 24
+`endif
+
 module eqs_top #(
-  parameter int NUM_QUEUES = 24
+  parameter int NUM_QUEUES = `EQS_NUM_QUEUES
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

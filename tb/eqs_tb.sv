@@ -134,6 +134,15 @@ module eqs_tb;
   longint cycle;                  // clk rising edges so far, counted at the falling edge
   longint pcycle;
   int num_queues;
+  // The queue count that the level's bench description expects (define
+  // EQS_TB_QUEUES). The bench stops with a failure at the first ID read that
+  // gives another count, so that a level whose selection missed an
+  // elaboration cannot pass with the queue count of another level.
+`ifdef EQS_TB_QUEUES
+  localparam int EXPECTED_QUEUES = `EQS_TB_QUEUES;
+`else
+  localparam int EXPECTED_QUEUES = 0;
+`endif
   eqs_ref model;
   bit started;                    // first reset done, outputs judged from here
 
@@ -1347,6 +1356,13 @@ module eqs_tb;
       end
       model.num_queues = num_queues;
       $display("NUM_QUEUES %0d", num_queues);
+      if (EXPECTED_QUEUES == 0) begin
+        fail("the bench description gives no expected queue count (EQS_TB_QUEUES)");
+        finish_bench();
+      end else if (id[7:0] != 8'(EXPECTED_QUEUES)) begin
+        fail($sformatf("ID reads 0x%08x: %0d queues, the level expects %0d", id, id[7:0], EXPECTED_QUEUES));
+        finish_bench();
+      end
     endtask
 
     // Core reset, then the configuration that every test starts from.
