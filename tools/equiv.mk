@@ -2,7 +2,7 @@
 # The flow's last netlist is proved equal to the RTL in two steps: the RTL against the
 # synthesized netlist, with the synthesis stages as hints, and that netlist against the last one,
 # register by register. The layout's fragment points EQUIV_NETLIST at its own netlist.
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD_DIR)/equiv
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_CLOCKS := clk pclk
@@ -18,7 +18,7 @@ empty :=
 space := $(empty) $(empty)
 join_comma = $(subst $(space),$(comma)$(space),$(strip $(1)))
 
-EQUIV_ENV = $(SYNTH_TOP) $(SYNTH_PARAMS) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(EQUIV_DROPPED_PORTS)
+EQUIV_ENV = $(SYNTH_TOP) $(SYNTH_DEFINES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(EQUIV_DROPPED_PORTS)
 EQUIV_DROP = $(PYTHON) flow/drop_ports.py $(1) $(2) $(SYNTH_TOP) $(EQUIV_DROPPED_PORTS)
 
 # The checker refuses paths through links and inputs in its own folder, so each step runs in

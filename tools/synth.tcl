@@ -22,8 +22,8 @@ set_design_rules -same_polarity
 
 # RTL
 set options [list -top $top]
-foreach parameter $::env(SYNTH_PARAMS) {
-    lappend options -parameter $parameter
+foreach define $::env(SYNTH_DEFINES) {
+    lappend options -define $define
 }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 link_design $top
@@ -77,7 +77,7 @@ foreach cell [get_cells -hierarchical *] {
 }
 set summary [open $out/summary.txt w]
 puts $summary [format "%-24s %s" top $top]
-puts $summary [format "%-24s %s" parameters $::env(SYNTH_PARAMS)]
+puts $summary [format "%-24s %s" defines $::env(SYNTH_DEFINES)]
 dict for {key value} $count {
     puts $summary [format "%-24s %d" $key $value]
 }

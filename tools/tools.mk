@@ -11,7 +11,7 @@ SYNTH_RUN = $(SYNTH) --run-record $(1).run.json $(TOOLS_DIR)synth.tcl
 # Reference for the equivalence check: $(1) top, $(2) ports to drop, $(3) output file.
 SYNTH_REFERENCE = $(SYNTH) ref --top $(1) $(foreach port,$(2),--remove-port $(port)) \
 	$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
-	$(foreach parameter,$(SYNTH_PARAMS),-G $(parameter)) \
+	$(foreach define,$(SYNTH_DEFINES),-D $(define)) \
 	--findings $(3).findings --threads $(SYNTH_THREADS) -o $(3) $(SYNTH_FILES)
 
 # PLACE AND ROUTE
