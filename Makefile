@@ -2,14 +2,13 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
+include flow/level.mk
 include tools/tools.mk
 include flow/synth.mk
 include flow/pnr.mk
 include tools/equiv.mk
 include flow/checks.mk
 include flow/views.mk
-
-SIGNOFF_CONFIG := signoff/eqs.toml
 
 # SIGN-OFF GROUPS
 .PHONY: lock bench early
@@ -19,10 +18,10 @@ lock:
 # The testbench runs on the RTL, with coverage, then its mutants; eight cores
 # keep CI short.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_DIR)/signoff/bench
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j 4 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def -j 4 --out $(BUILD_DIR)/signoff/early
 
 # SIGN-OFF
 # The level from the RTL to GDS, then the sign-off command and the project's
@@ -46,7 +45,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 scan-sim-final:
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_DIR=build/scan_final
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(PNR_DIR)/6_final.v SCAN_DIR=$(BUILD_DIR)/scan_final
 
 check-no-256x256-final:
 	$(PYTHON) scripts/check_no_256x256.py $(PNR_NETLIST) $(PNR_DIR)/6_final.def
@@ -61,14 +60,18 @@ model:
 	$(MAKE) -C model/murphi
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on failure; the last line counts the steps.
-CI_STEPS := bench fourstate synth place check-no-256x256 check-floorplan check-vt check-scripts-selftest check-views-selftest scan-sim equiv early
+# Each level from its bench to the early check of its placed layout, then the
+# self-tests of the own checks. Each step stops the run on failure; the last
+# line counts the steps.
+CI_LEVEL_STEPS := bench fourstate synth bench-level-selftest place check-no-256x256 check-floorplan check-vt scan-sim equiv early
+CI_STEPS := $(foreach level,$(LEVELS),$(addprefix $(level):,$(CI_LEVEL_STEPS))) check-scripts-selftest check-views-selftest
 .PHONY: ci
 ci:
 	@passed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "$$passed passed, 1 failed"; exit 1; }; \
+	  case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; *) level=$(LEVEL); target=$$step;; esac; \
+	  $(MAKE) --no-print-directory LEVEL=$$level $$target || { echo "$$passed passed, 1 failed"; exit 1; }; \
 	  passed=$$((passed + 1)); \
 	done; \
 	echo "$$passed passed, 0 failed"

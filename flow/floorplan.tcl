@@ -101,7 +101,6 @@ set channel 16.2                 ;# a 14 um row between two halos, with room for
 # grid alone, they came 10 to 20 nm apart, which breaks the 72 nm spacing of
 # wide M4 between one macro's supply bars and the other's obstruction.
 set back_gap [expr {2 * $site_w}]
-set hub_fill 0.7                 ;# cell density that the hub region is sized for
 set fence_fill 0.5
 set tap_master TAPCELL_ASAP7_75t_L
 
@@ -397,7 +396,15 @@ foreach inst [$block getInsts] {
   }
 }
 set util [expr {100.0 * ($std_area + $macro_area) / ($core_w * $core_h)}]
+# Queue count: the per-queue register groups of the configuration registers.
+set queue_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regs\.g_queue\\?\[(\d+)\\?\]\.} [$inst getName] -> queue]} {
+    dict set queue_groups $queue 1
+  }
+}
 set report [open $results/floorplan.rpt w]
+puts $report [format "queues %d" [dict size $queue_groups]]
 puts $report [format "die_um %.3f %.3f" [expr {$core_w + 2 * $margin}] [expr {$core_h + 2 * $margin}]]
 puts $report [format "core_um %.3f %.3f" $core_w $core_h]
 puts $report [format "cell_area_um2 %.1f" [expr {$std_area - $tap_area}]]

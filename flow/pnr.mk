@@ -3,16 +3,16 @@
 # only when the content of its inputs changes: a stage's key is the hash of its
 # scripts, its inputs and the key of the stage before.
 
-PNR_DIR ?= build/pnr
-PNR_NETLIST ?= build/synth/eqs_top.v
+PNR_DIR ?= $(BUILD_DIR)/pnr
+PNR_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NETLIST = $(PNR_DIR)/3_place.v
 PNR_SDC ?= constraints/eqs_func.sdc
 PYTHON ?= python3
 IMAGE_TOOL ?= openroad
 
-PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) RESULTS=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_LEVEL=$(LEVEL) \
   $(if $(PNR_HOOKS),PNR_HOOKS=$(PNR_HOOKS))
-SETUP_INPUTS = flow/setup.tcl $(PNR_HOOKS)
+SETUP_INPUTS = flow/setup.tcl flow/levels/$(LEVEL).tcl $(PNR_HOOKS)
 
 FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(SETUP_INPUTS) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS = $(PNR_DIR)/2_floorplan.key $(PNR_SDC) $(SETUP_INPUTS) flow/scan.tcl flow/reports.tcl flow/place.tcl flow/image.tcl
@@ -35,7 +35,9 @@ endef
 
 .PHONY: floorplan place
 floorplan:
-	$(call pnr_stage,2_floorplan,$(FLOORPLAN_INPUTS),flow/floorplan.tcl,)
+	$(call pnr_stage,2_floorplan,$(FLOORPLAN_INPUTS),flow/floorplan.tcl,\
+	  grep -qx "queues $(LEVEL_QUEUES)" $(PNR_DIR)/floorplan.rpt \
+	    || { echo "floorplan: $(PNR_DIR)/floorplan.rpt does not give the level's $(LEVEL_QUEUES) queues"; exit 1; };)
 
 # The picture comes from the DEF, because the router's own database is not
 # readable by the open tools.

@@ -8,12 +8,8 @@ source $flow_dir/reports.tcl
 read_constraints_with_tree
 
 # OVERFLOW
-# Detailed routing starts only from a global route whose overflow is a few
-# tracks in single gcells. Neither a taller hub region nor a routability-driven
-# placement took the last 50 to 60 tracks away (one track over on single
-# gcell edges, at the link macros' pin edges and in the hub's north-west),
-# and a trial route from 23 such tracks closed every signal net.
-set overflow_limit 100
+# The level's settings give the largest overflow that detailed routing starts
+# from.
 set channel [open $results/5_1_grt.rpt]
 set grt_figures [read $channel]
 close $channel

@@ -4,6 +4,13 @@ set lib_dir $platform_dir/lib/NLDM
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC)
 set top eqs_top
+
+# LEVEL SETTINGS
+# What differs between the levels of the block is set in a file for each.
+if {![info exists ::env(PNR_LEVEL)]} {
+  error "PNR_LEVEL names no level"
+}
+source [file dirname [info script]]/levels/$::env(PNR_LEVEL).tcl
 set corners [expr {[info exists ::env(PNR_CORNERS)] ? $::env(PNR_CORNERS) : "ss"}]
 set_thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
 

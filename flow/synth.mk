@@ -1,8 +1,7 @@
 # SETTINGS
-DESIGN_JSON := design.json
 SYNTH_TOP := eqs_top
-SYNTH_PARAMS := NUM_QUEUES=24
-SYNTH_DIR := build/synth
+SYNTH_DEFINES := $(DESIGN_DEFINES)
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_SDC := constraints/eqs_func.sdc
 SYNTH_SDC_DIR := /opt/signoff
@@ -30,7 +29,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_
 SYNTH_CLOCK_GATE := ICG*
 
 SYNTH_ENV = SYNTH_TOP='$(SYNTH_TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
-	SYNTH_FILES='$(SYNTH_FILES)' SYNTH_PARAMS='$(SYNTH_PARAMS)' SYNTH_LIBS='$(SYNTH_LIBS)' \
+	SYNTH_FILES='$(SYNTH_FILES)' SYNTH_DEFINES='$(SYNTH_DEFINES)' SYNTH_LIBS='$(SYNTH_LIBS)' \
 	SYNTH_MACRO_LIBS='$(SYNTH_MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)'
 
@@ -48,9 +47,12 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 # SYNTHESIS
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@rm -f $@
-	@echo "synth: $(SYNTH_TOP) ($(SYNTH_PARAMS)) into $(SYNTH_DIR)"
+	@echo "synth: $(SYNTH_TOP) of level $(LEVEL) ($(SYNTH_DEFINES)) into $(SYNTH_DIR)"
 	@$(SYNTH_ENV) $(call SYNTH_RUN,$(SYNTH_DIR)/synth) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@queues=$$($(PYTHON) scripts/queue_count.py $(SYNTH_DIR)/$(SYNTH_TOP).v --expect $(LEVEL_QUEUES)) \
+		|| { rm -f $@; exit 1; }; \
+		printf "%-24s %s\n" level $(LEVEL) "queues (netlist)" "$${queues#queues }" >> $(SYNTH_DIR)/summary.txt
 	@cat $(SYNTH_DIR)/summary.txt
 
 FORCE:

@@ -3,14 +3,17 @@
 # when the content of its inputs changes. The first corner's session also
 # writes the abstract and the integration SDC.
 
-VIEWS_DIR ?= build/views
-VIEWS_COMMITTED := views
+VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_THREADS := 2
 VIEW_CORNERS := ss ff
 VIEWS_SDC ?= constraints/eqs_func.sdc
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PYTHON ?= python3
 
+# The Liberty library's name and the make command in each view's first line
+# tell the levels apart.
+VIEW_LIBRARY := $(if $(filter eqs,$(LEVEL)),eqs_top,$(LEVEL)_top)
+VIEW_MAKE := make $(if $(filter eqs,$(LEVEL)),,LEVEL=$(LEVEL) )views
 VIEW_INPUTS = $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(VIEWS_SDC) $(SETUP_INPUTS) flow/views.tcl
 VIEW_COPIES = 6_final.v:eqs_top.v 6_final.spef:eqs_top.spef 6_final.gds:eqs_top.gds scan_chains.rpt:eqs_top_scan_chains.rpt
 VIEW_COMMITTED_FILES = eqs_top.lef $(foreach corner,$(VIEW_CORNERS),eqs_top_$(corner).lib) eqs_top_pins.csv eqs_top_pins.tcl
@@ -19,13 +22,14 @@ VIEW_COMMITTED_FILES = eqs_top.lef $(foreach corner,$(VIEW_CORNERS),eqs_top_$(co
 define view_session
 	@mkdir -p $(VIEWS_DIR)
 	@for input in $(VIEW_INPUTS); do test -f $$input || { echo "views-$(1): $$input is missing"; exit 1; }; done
-	@key=$$( (echo $(1); cat $(VIEW_INPUTS)) | sha256sum | cut -c1-64); \
+	@key=$$( (echo $(1) $(VIEW_LIBRARY) $(VIEW_MAKE); cat $(VIEW_INPUTS)) | sha256sum | cut -c1-64); \
 	if [ -f $(VIEWS_DIR)/eqs_top_$(1).lib ] && [ "$$key" = "$$(cat $(VIEWS_DIR)/views_$(1).key 2>/dev/null)" ]; then \
 	  echo "views-$(1): inputs unchanged"; \
 	else \
 	  rm -f $(VIEWS_DIR)/views_$(1).key; \
 	  echo "views-$(1): running, log in $(VIEWS_DIR)/views_$(1).log"; \
 	  NETLIST=$(PNR_DIR)/6_final.v SDC=$(VIEWS_SDC) RESULTS=$(PNR_DIR) VIEWS=$(VIEWS_DIR) VIEW_CORNER=$(1) \
+	    VIEW_LIBRARY=$(VIEW_LIBRARY) VIEW_MAKE='$(VIEW_MAKE)' PNR_LEVEL=$(LEVEL) \
 	    VIEW_ABSTRACT=$(if $(filter $(1),$(firstword $(VIEW_CORNERS))),1,0) PNR_THREADS=$(VIEWS_THREADS) \
 	    $(if $(PNR_HOOKS),PNR_HOOKS=$(PNR_HOOKS)) \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }; \
@@ -49,7 +53,8 @@ views-copies:
 views-pin-order:
 	@mkdir -p $(VIEWS_DIR)
 	$(PYTHON) scripts/pin_order.py $(PNR_DIR)/6_final.def --csv $(VIEWS_DIR)/eqs_top_pins.csv \
-	  --tcl $(VIEWS_DIR)/eqs_top_pins.tcl --rst $(VIEWS_DIR)/pin_order.rst
+	  --tcl $(VIEWS_DIR)/eqs_top_pins.tcl --rst $(VIEWS_DIR)/pin_order.rst \
+	  $(if $(filter eqs,$(LEVEL)),,--level $(LEVEL) --views $(VIEWS_COMMITTED))
 
 views: $(addprefix views-,$(VIEW_CORNERS)) views-copies views-pin-order
 	@for view in eqs_top.lef eqs_top.sdc $(foreach corner,$(VIEW_CORNERS),eqs_top_$(corner).lib eqs_top_$(corner)_ports.rpt); do \
@@ -61,7 +66,7 @@ views: $(addprefix views-,$(VIEW_CORNERS)) views-copies views-pin-order
 views-update: views
 	@mkdir -p $(VIEWS_COMMITTED)
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_COMMITTED_FILES)) $(VIEWS_COMMITTED)/
-	cp $(VIEWS_DIR)/pin_order.rst doc/pin_order.rst
+	cp $(VIEWS_DIR)/pin_order.rst $(PIN_ORDER_DOC)
 
 # VIEW CHECKS
 # The committed pin order against the final DEF, then each model against the
@@ -70,7 +75,7 @@ views-update: views
 .PHONY: check-pin-order check-views check-views-selftest
 check-pin-order:
 	$(PYTHON) scripts/check_pin_order.py $(VIEWS_COMMITTED)/eqs_top_pins.csv $(PNR_DIR)/6_final.def \
-	  --tcl $(VIEWS_COMMITTED)/eqs_top_pins.tcl
+	  --tcl $(VIEWS_COMMITTED)/eqs_top_pins.tcl $(if $(filter eqs,$(LEVEL)),,--level $(LEVEL))
 
 check-views: views
 	@failed=0; \

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("committed_csv")
     parser.add_argument("def_file")
     parser.add_argument("--tcl", help="the committed place_pin file, compared line for line")
+    parser.add_argument("--level", help="level named in the committed files, where it is not eqs")
     arguments = parser.parse_args()
 
     committed = read_committed(arguments.committed_csv)
@@ -71,7 +72,7 @@ def main():
             faults.append(f"committed place_pin file {arguments.tcl} not found")
         else:
             with open(arguments.tcl) as handle:
-                if handle.read() != tcl_text(rows):
+                if handle.read() != tcl_text(rows, arguments.level):
                     faults.append(f"{arguments.tcl} differs from the place_pin commands of the layout")
 
     if faults:
