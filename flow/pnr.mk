@@ -107,6 +107,9 @@ check-scripts-selftest:
 	  $(PNR_DIR)-selftest.gds > $(PNR_DIR)-selftest.log 2>&1; \
 	  test $$? -eq 1 && grep -q "fakeram_256x128 is drawn empty in the GDS" $(PNR_DIR)-selftest.log \
 	  || { echo "gds.py passed a macro that its view does not define"; exit 1; }
+	@$(PYTHON) scripts/queue_count.py $(CHECK_CASES)/queues_24.v --expect 32 > $(PNR_DIR)-selftest.log 2>&1; \
+	  test $$? -eq 1 && grep -q "has 24 queues, the level selects 32" $(PNR_DIR)-selftest.log \
+	  || { echo "queue_count passed 24 queues for a level of 32"; exit 1; }
 	@echo "check scripts fail on their bad inputs"
 
 # RUN PICTURE
