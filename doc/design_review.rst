@@ -6,8 +6,9 @@ through it: ordinary traffic, limits, errors, resets and mode changes, and the
 timing, area and power budgets. Each fault that could be shown is a row below,
 with its failing case, its severity, the fix in the plan or the reason for
 none, and the test or run that covers it. Rows DR-11 to DR-16 come from a
-second reading of the plan against the requirements, and DR-17 from the
-four-state reset simulation.
+second reading of the plan against the requirements, DR-17 from the
+four-state reset simulation, and DR-18 to DR-23 from a reading of the plan for
+the level ``eqs32`` at 32 queues.
 
 Test names refer to the testbench's runs (``+test=NAME``) and to the models of
 the queue manager (Queue manager models, in the same folder).
@@ -190,4 +191,78 @@ the queue manager (Queue manager models, in the same folder).
        8 ``clk`` cycles, because the APB side's levels are then valid.
      - Four-state reset simulation (``make fourstate``), which fails with the
        core reset at 8 to 20 ``clk`` cycles and passes at the stated length.
-
+   * - DR-18
+     - high
+     - The plan called ``cells`` a ceiling at twice the estimate, while the
+       synthesis check allows 1.5 times the setting. At 32 queues synthesis
+       gives more than 100,000 instances (111,180 in run R01, 104,492 for the
+       frozen RTL), so ``eqs32`` fails under the first reading, and under the
+       second the setting looks relaxed for no reason.
+     - One rule for both levels. ``cells`` stays at 100,000, twice the
+       estimate of about 50,000 at 32 queues, and the sign-off size check
+       holds synthesized cells to 1.5 times the setting (150,000). No limit
+       changes.
+     - Sign-off ``size`` check of ``eqs32`` on the first synthesis of the
+       frozen RTL: 103,862 cells without buffers and ties, at most 150,000,
+       pass. The count by unit of both levels in the plan (section Size).
+   * - DR-19
+     - medium
+     - The hub of about 4,800 um2 net from y = 40 to 155 um was an estimate
+       made before synthesis. At 24 queues the hub holds 8,406 um2 of cells
+       in 93.1 x 157.7 um, and at 32 it needs about 18,700 um2 of region, so
+       a region drawn from the estimate would crowd the grant loop.
+     - The plan gives the hub as built at 24 queues and the region that 32
+       queues need (about 109 x 171 um). Where the floorplan's density check
+       fails, the hub takes room in the central band beside the corridor
+       before the outline changes.
+     - Run R12: the floorplan report of ``eqs32`` gives a region of 105.4 x
+       169.0 um within the corridor, with 75,080 cells of 10,622.8 um2 at a
+       density of 0.70, and the grant loop has +10.3 ps at placement at SS.
+       Grant loop at global route and sign-off: run record of the first
+       ``eqs32`` sign-off run; open.
+   * - DR-20
+     - medium
+     - The bench reads the queue count from ``ID``. A selection of 32 queues
+       that missed the simulation or the synthesis would read 0x45515318, and
+       the bench would set up 24 queues and pass. Coverage, mutants and gate
+       runs of ``eqs32`` would then judge a 24-queue design, and the grant
+       among 32 queues would never be tested.
+     - Each level's bench description gives the expected count in the define
+       ``EQS_TB_QUEUES``, and the bench fails at the first ``ID`` read that
+       differs, on the RTL and on netlists. The synthesis summary and the
+       floorplan report print the queue count, and each fails the build when
+       it differs from the level's selection.
+     - ``make bench-level-selftest``, in which the bench fails on the RTL and
+       on the synthesized netlist when the expected count differs (``ID
+       reads 0x45515320: 32 queues, the level expects 24``). ``queues
+       (netlist) 32`` in the synthesis summary and ``queues 32`` in the
+       floorplan report of ``eqs32``.
+   * - DR-21
+     - low
+     - The central band at 32 queues was given as about 59 um, from the die
+       height less the macro rows.
+     - The band is the core height less two macro rows of 84 um. The die
+       estimate of 227 um gave about 55 um, and the outline of the first
+       placement gives 50.16 um (core height 218.16 um).
+     - Floorplan report of ``eqs32`` in run R12, ``central_band_um 50.16``.
+   * - DR-22
+     - low
+     - The plan and the release documents called the 103.8 mW of macro power
+       in run R11 the macros' estimate. Sign-off adds the specified 52 mW for
+       the 20 macros to the macros' own Liberty power, so 103.8 mW is both
+       together, and a logic share read from it is wrong.
+     - The plan and the integration notes give the parts apart. In run R11
+       the 138.0 mW are 34.2 mW of logic, 51.8 mW of the macros' Liberty
+       power and the 52.0 mW estimate. The drop analysis carries both macro
+       figures, which errs high.
+     - Power report of run R11, in the plan (section Power grid) and the
+       integration notes (sections Power and Estimates). Power and drop of
+       ``eqs32``: run record of the first ``eqs32`` sign-off run; open.
+   * - DR-23
+     - low
+     - Every pending row of ``eqs32`` was keyed ``eqs32:...``, but misses of
+       the project's own scripts stand under keys without a colon.
+     - Sign-off checks use ``eqs32:CHECK``, and the project's own scripts
+       use keys such as ``eqs32_global_route_overflow``.
+     - The pending list (``signoff/pending``) at each commit of ``eqs32``;
+       open, since it holds no row of ``eqs32`` yet.

@@ -131,8 +131,12 @@ drop, fed at its M9 pins, is:
      - ``_107029_`` at (66.3, 213.3) um
      - R11, sign-off ``ir``
 
-These are estimates, since the macros' power is the specification's figure
-and not a measured one, and the grid is fed over all of its M9 straps.
+These are estimates, and they err high. The drop analysis carries the
+macros' own Liberty power and, on top of it, the figure that the
+specification assumes for them, and the grid is fed over all of its M9
+straps. Of the block's 138.0 mW in run R11 (TT, ``workload`` test), the logic
+takes 34.2 mW, the macros' Liberty power 51.8 mW and the specified estimate
+52.0 mW.
 
 The top's grid must hold its own drop at the block's pins within 2.5% less that
 figure, on each rail.
@@ -329,10 +333,11 @@ Estimates
 - The SRAM macros (``fakeram_256x128``, ``fakeram7_256x32``) have a typical
   Liberty view only. Every path through them, in the block's timing and in
   both models, uses that view with a 10% derate each way in place of 5%.
-- The macros have no power view. The power of the block counts them at an
-  estimated 3 mW for each ``fakeram_256x128`` and 1 mW for each
-  ``fakeram7_256x32``, 52 mW for the 20 macros, and the drop analysis uses
-  these figures.
+- The macros' Liberty views are the kit's, so their power is not a figure of
+  the memory release. The power of the block adds an estimated 3 mW for each
+  ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32``, 52 mW for the 20
+  macros, to that Liberty power (51.8 mW in run R11), and the drop analysis
+  carries both, which errs high.
 - ASAP7 has one set of extraction rules, so the SPEF and both models use the
   same wires at SS and FF.
 - The layout is made with the flow's own copies of the two memories' LEF

@@ -1,10 +1,11 @@
 Ooty-EQS plan
 =============
 
-Ooty-EQS is implemented flat on ASAP7 at 900 MHz as one level, ``eqs``, with
-the top module ``eqs_top``. What the ports and registers do is given in
-the interface note. This note gives the units, pipelines, memories, clocks,
-floorplan and budgets that build it.
+Ooty-EQS is implemented flat on ASAP7 at 900 MHz as the level ``eqs``, with
+the top module ``eqs_top``. The derivative level ``eqs32`` builds the same RTL
+at 32 queues on its own outline (section Level eqs32). What the ports and
+registers do is given in the interface note. This note gives the units,
+pipelines, memories, clocks, floorplan and budgets that build it.
 
 Units
 -----
@@ -338,26 +339,42 @@ function was cut or added to move the count towards the estimate.
 
    * - item
      - estimate (architecture, Budgets)
-     - planned size
+     - planned size, ``eqs``
+     - planned size, ``eqs32``
    * - ``NUM_QUEUES``
      - 32
      - 24
+     - 32
    * - instances
      - about 50,000
      - about 87,000 (86,848 at synthesis)
+     - about 104,500 (104,492 at synthesis)
    * - registers
      - about 13,000
      - 16,397
+     - 18,885
    * - clock gates
      - 
      - 214
+     - 246
    * - macros
      - 20
      - 20
+     - 20
 
-The figures come from ``make synth`` at commit ``df0aea5``, the last change to
-``rtl/``, ``flow/synth.mk`` and ``tools/synth.tcl``, and are counted in
-``build/synth/eqs_top.v`` by ``scripts/size_by_unit.py``.
+The figures of ``eqs`` come from ``make synth`` at commit ``df0aea5``, the last
+change to ``rtl/``, ``flow/synth.mk`` and ``tools/synth.tcl``, and are counted
+in ``build/synth/eqs_top.v`` by ``scripts/size_by_unit.py``. Those of
+``eqs32`` come from the first synthesis of the frozen RTL at 32 queues
+(``make LEVEL=eqs32 synth``), counted by the same script in
+``build/eqs32/synth/eqs_top.v``.
+
+One size rule holds for both levels (review row DR-18). The ``cells`` setting
+of the sign-off limits is 100,000, twice the estimate of about 50,000 at 32
+queues, and the sign-off size check holds the synthesized cells to 1.5 times
+the setting, 150,000. Both planned sizes lie below that, so no limit changes
+for ``eqs32``. The check passes on the first synthesis of ``eqs32`` with
+103,862 cells, buffers and ties aside.
 
 Count by unit
 ~~~~~~~~~~~~~
@@ -553,6 +570,96 @@ floorplan have no other kind), and it keeps every register at its RTL
 polarity for the equivalence checks, so most register outputs need an
 inverter. The 17 top-level cells are the tie cell and the buffers of the 16
 scan outputs, which scan stitching reconnects.
+
+Count by unit at 32 queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same script on the first synthesis of ``eqs32`` gives the counts below,
+beside those of ``eqs``. The units that hold per-queue state grow by a quarter
+to a third, and the others stay within a few dozen instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances, ``eqs``
+     - instances, ``eqs32``
+     - registers, ``eqs``
+     - registers, ``eqs32``
+   * - writer and class mapper
+     - 12,778
+     - 12,715
+     - 3,071
+     - 3,071
+   * - buffer
+     - 3,883
+     - 3,845
+     - 1,208
+     - 1,208
+   * - queue manager
+     - 28,510
+     - 36,355
+     - 5,725
+     - 7,189
+   * - scheduler
+     - 19,153
+     - 24,274
+     - 1,492
+     - 1,844
+   * - shapers
+     - 6,225
+     - 8,496
+     - 624
+     - 832
+   * - hub, shared
+     - 5,641
+     - 6,602
+     - 0
+     - 0
+   * - reader
+     - 2,001
+     - 2,000
+     - 705
+     - 705
+   * - configuration
+     - 6,218
+     - 7,774
+     - 2,416
+     - 2,880
+   * - pass-through
+     - 2,304
+     - 2,304
+     - 1,152
+     - 1,152
+   * - reset synchronizers
+     - 36
+     - 40
+     - 4
+     - 4
+   * - buffer and queue manager, shared
+     - 82
+     - 70
+     - 0
+     - 0
+   * - top level
+     - 17
+     - 17
+     - 0
+     - 0
+   * - hub in all
+     - 59,529
+     - 75,727
+     - 7,841
+     - 9,865
+   * - total
+     - 86,848
+     - 104,492
+     - 16,397
+     - 18,885
+
+The hub takes 72.5% of the instances of ``eqs32`` against 68.5% at 24 queues.
+The clock gates grow from 214 to 246 with the per-queue configuration
+registers, and the QN inverters from 10,518 to 12,430.
 
 Floorplan
 ---------
@@ -815,8 +922,6 @@ near every cell, and narrow ones take about half the M7 tracks that wide ones
 would.
 
 Sign-off's static drop analysis of the routed layout gives the figures below.
-They are estimates, because the macros' power is the figure that the
-specification assumes (3 mW per 256x128, 1 mW per 256x32).
 
 .. list-table::
    :header-rows: 1
@@ -831,8 +936,50 @@ specification assumes (3 mW per 256x128, 1 mW per 256x32).
      - 0.54% (3.81 mV)
      - 2.5%
    * - power
-     - 138.0 mW (103.8 mW of it the macros' estimate)
+     - 138.0 mW
      - 
+
+Sign-off's power adds the figure that the specification assumes for the
+macros (3 mW per 256x128 and 1 mW per 256x32, 52 mW for the 20 macros) to
+the macros' own Liberty power. The drop analysis carries both, so the drop
+errs high. The 138.0 mW of run R11 at TT on the ``workload`` test split as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (run R11)
+     - internal
+     - switching
+     - leakage
+     - total
+   * - logic
+     - 20.5 mW
+     - 13.3 mW
+     - 0.4 mW
+     - 34.2 mW
+   * - macros, Liberty power
+     - 48.5 mW
+     - 0.7 mW
+     - 2.6 mW
+     - 51.8 mW
+   * - macros, specified estimate
+     - 
+     - 
+     - 
+     - 52.0 mW
+   * - block
+     - 69.0 mW
+     - 14.0 mW
+     - 3.0 mW
+     - 138.0 mW
+
+The Liberty power of the macros is 41.5 mW for the 16 ``fakeram_256x128`` and
+10.3 mW for the 4 ``fakeram7_256x32``, summed over the macro instances of the
+power check's per-instance table. The logic is the clock network (7.7 mW),
+the registers (16.4 mW) and the combinational cells (10.1 mW). The sign-off
+report's macro figure of 103.8 mW is both macro parts together, and its
+internal, switching and leakage figures are Liberty power alone.
 
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -926,6 +1073,87 @@ flip-flop. No chain ends on the first stage of a synchronizer, that is on a
 register whose D comes from ``rst_n``, ``presetn`` or a register of the other
 clock. In run R10 the ``clk`` chains hold 1,088 or 1,089 flip-flops and the
 ``pclk`` chain 72.
+
+Level ``eqs32``
+---------------
+
+``eqs32`` is the frozen RTL at ``NUM_QUEUES`` = 32, selected by its design
+description (``designs/eqs32.json``) and built by ``make LEVEL=eqs32`` into
+``build/eqs32``. The floorplan script sizes it from its own netlist by the
+rules of section Floorplan. Run R12 (first placement of eqs32) gives the
+outline and regions below, beside those of ``eqs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``eqs``
+     - ``eqs32`` (run R12)
+   * - die
+     - 345.006 x 216.000 um (74,521 um2, 1.597:1)
+     - 357.318 x 222.480 um (79,496 um2, 1.606:1)
+   * - core
+     - 340.686 x 211.680 um
+     - 352.998 x 218.160 um
+   * - utilization at the first placement
+     - 52.01%
+     - 52.00%
+   * - west band, east band
+     - 32.40 um, 16.04 um
+     - 32.40 um, 16.04 um
+   * - corridor
+     - x = 134.136 to 227.232 um (93.1 um)
+     - x = 134.136 to 239.544 um (105.4 um)
+   * - central band
+     - 43.68 um
+     - 50.16 um
+   * - hub region
+     - x = 134.14 to 227.23, y = 29.16 to 186.84 um
+     - x = 134.14 to 239.54, y = 26.73 to 195.75 um
+   * - hub at the floorplan
+     - 59,453 cells, 8,406 um2, density 0.70
+     - 75,080 cells, 10,622.8 um2, density 0.70
+   * - pass-through fences
+     - y = 70.20 to 75.06 and 140.94 to 145.80 um
+     - y = 72.63 to 76.95 and 145.53 to 149.85 um
+   * - pass-through pin pitch
+     - 0.114 um
+     - 0.112 um
+
+The hub fits in the corridor at a density of 0.70 and takes no room in the
+central band (review row DR-19). The central band is the core height less two
+macro rows of 84 um (review row DR-21). The outline is fixed at this first
+placement and kept from then on, and its die area is to join the level's
+goals in ``signoff/eqs32.toml``.
+
+Placed timing at SS, against ``eqs`` at placement in its release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - ``eqs``
+     - ``eqs32`` (run R12)
+   * - worst setup slack
+     - +42.5 ps
+     - +2.0 ps
+   * - grant loop
+     - +47.0 ps
+     - +10.3 ps
+   * - link chase loop
+     - +274.3 ps
+     - +309.7 ps
+   * - data macro read
+     - +495.5 ps
+     - +449.7 ps
+   * - link macro read
+     - +281.1 ps
+     - +270.3 ps
+
+At 32 queues the grant loop loses 36.7 ps and the worst slack 40.5 ps. The
+worst path runs from the queue manager's ``head_ready`` to the scheduler's VL
+claim owners (``u_sched.owns``), and these two are the paths to watch through
+the clock tree and routing.
 
 RTL freeze
 ----------

@@ -9,6 +9,7 @@ Each run has a record beside this file.
    :header-rows: 1
 
    * - run
+     - level
      - stage reached
      - WNS ps
      - TNS ns
@@ -18,6 +19,7 @@ Each run has a record beside this file.
      - cell area um2
      - record
    * - R01
+     - eqs
      - synthesis, 32 queues
      - -126.7
      - -79.5
@@ -27,6 +29,7 @@ Each run has a record beside this file.
      - 14,564
      - r01_first_synthesis.rst
    * - R02
+     - eqs
      - synthesis, 24 queues
      - -182.1
      - -143.5
@@ -36,6 +39,7 @@ Each run has a record beside this file.
      - 11,326
      - r01_first_synthesis.rst
    * - R03
+     - eqs
      - placement, 24 queues
      - -219.3
      - -76.2
@@ -45,6 +49,7 @@ Each run has a record beside this file.
      - 12,406
      - r03_first_placement.rst
    * - R04
+     - eqs
      - placement with setup repair, 24 queues
      - +44.7
      - 0
@@ -54,6 +59,7 @@ Each run has a record beside this file.
      - 13,277
      - r04_placement_closed.rst
    * - R05
+     - eqs
      - global route, 24 queues, propagated clocks
      - -156.2
      - -38.1
@@ -63,6 +69,7 @@ Each run has a record beside this file.
      - 15,179
      - r05_cts_groute.rst
    * - R06
+     - eqs
      - global route, 24 queues, hub entry held to half density
      - -115.1
      - -56.2
@@ -72,6 +79,7 @@ Each run has a record beside this file.
      - 14,991
      - r06_hub_density.rst
    * - R07
+     - eqs
      - routed and filled to GDS, 24 queues, extracted wires
      - +17.0
      - 0
@@ -81,6 +89,7 @@ Each run has a record beside this file.
      - 15,169
      - r07_routed.rst
    * - R08
+     - eqs
      - routed, filled, GDS, whole sign-off run, port buffers
      - +23.6 (sign-off)
      - 0
@@ -90,6 +99,7 @@ Each run has a record beside this file.
      - 15,497
      - r08_signoff.rst
    * - R09
+     - eqs
      - routed ECO stage, decap fill, whole sign-off run recorded
      - +28.5 (sign-off)
      - 0
@@ -99,6 +109,7 @@ Each run has a record beside this file.
      - 15,344
      - r09_eco.rst
    * - R10
+     - eqs
      - memory views and M4 stubs, whole sign-off run, SIGNOFF PASS
      - +32.2 (sign-off)
      - 0
@@ -108,6 +119,7 @@ Each run has a record beside this file.
      - 15,377
      - r10_signoff.rst
    * - R11
+     - eqs
      - release 1.0: ``make signoff`` from a clean clone of ``0e54d53``, recorded, SIGNOFF PASS, and ``--release`` SIGNOFF PASS; layout bit for bit R10's
      - +32.2 (sign-off)
      - 0
@@ -116,3 +128,13 @@ Each run has a record beside this file.
      - 0 router markers; deck passes (own draw and seeds 3 to 10)
      - 15,377
      - r11_release.rst
+   * - R12
+     - eqs32
+     - first layout at 32 queues: synthesis, outline, flow to GDS and views; ``eqs`` rebuilt byte for byte
+     - +20.2 (routed)
+     - 0
+     - +10.0 (FF, routed)
+     - 134 at global route
+     - 0 router markers
+     - 18,140
+     - r12_eqs32_first_layout.rst

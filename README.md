@@ -6,8 +6,11 @@ gateway. It takes one 512-bit cell per cycle from the west edge, stores it in a
 cell per cycle to the link layer on the east edge, ordered by strict priority,
 ETS groups and deficit-weighted round robin under a token-bucket shaper per
 queue, with per-VL credits and per-priority pause. A 576-bit pass-through bus
-of the neighbour port crosses it from south to north. The block is one flat
-level, `eqs` (top `eqs_top`), on ASAP7 at 900 MHz, with `NUM_QUEUES` = 24.
+of the neighbour port crosses it from south to north. The block is built flat
+on ASAP7 at 900 MHz (top `eqs_top`) as two levels from the same RTL: `eqs`,
+with `NUM_QUEUES` = 24 (release 1.0), and the derivative `eqs32`, with
+`NUM_QUEUES` = 32, on its own outline. Each level's design description
+(`design.json`, `designs/eqs32.json`) selects the queue count.
 
 ![Released layout (run R10, rebuilt bit for bit by release run R11)](runs/r10_final_small.png)
 
@@ -18,6 +21,8 @@ groups, the four link macros in the centre of the hub, and the pass-through
 corridor between the slice pairs, with the signal wiring on M2 to M7.
 
 ## Status
+
+### Level eqs
 
 **Release 1.0** is commit `0e54d53`, signed off by run R11 (record
 `runs/r11_release.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean
@@ -57,7 +62,7 @@ release, whose flow reports equal R10's (the same layout), and the bench for fig
 | no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R11 |
 | signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R11 |
 | static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R11 |
-| power | | 138.0 mW at TT on the `workload` test, 103.8 mW of it the macros' estimate | R11 |
+| power | | 138.0 mW at TT on the `workload` test: 34.2 mW of logic, 51.8 mW of the macros' own Liberty power, and the specification's 52.0 mW for the 20 macros, which sign-off adds on top (so the drop analysis carries both macro figures, which errs high) | R11 |
 | DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); nine more draws (`--seed 2` in R10, `--seed 3` to `10` in R11) also pass; windows that no draw took are unchecked, and their number was not counted | R11 |
 | LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R11 |
 | scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R11, `make scan-sim-final` |
@@ -112,6 +117,60 @@ Open:
   `buffer` test holds entries across reads of every bank. The check allows
   it (19 of 20 caught).
 
+### Level eqs32
+
+`eqs32` is the frozen RTL at 32 queues, selected by `designs/eqs32.json`,
+built by the same scripts as `eqs` with the settings of
+`flow/levels/eqs32.tcl` and signed off by `signoff/eqs32.toml`
+(`make LEVEL=eqs32 ...`). Its first layout is run R12, at commit `dc1e127`
+(record `runs/r12_eqs32_first_layout.rst`). At that commit `eqs` rebuilds to
+release 1.0's synthesized netlist, final DEF, final netlist, GDS and views
+byte for byte, so release 1.0 stands unchanged. The whole sign-off of
+`eqs32`, `make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` from a clean clone
+of `dc1e127`, is run R13; it has not ended, so no figure below is a
+sign-off figure yet, and `eqs32` is not signed off. Release 1.1 (both levels
+from one commit, recorded and with `--release`) is not made.
+
+The figures below are the flow's own (its extraction at SS unless stated),
+from R12 at commit `dc1e127`, and the bench's at the same commit.
+
+| target | required | measured for `eqs32` | run |
+|---|---|---|---|
+| core clock at SS, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | +20.2 ps routed (FF +260.5); +2.0 ps at placement | R12 |
+| hold at SS and FF | >= 0 | +25.8 ps (SS), +10.0 ps (FF), with the 10 ps repair margin of `eqs` | R12 |
+| grant loop among 32 queues, link chase loop, SRAM read | one cycle each | +27.1, +275.2, +416.3 ps routed; +10.3, +309.7, +449.7 ps at placement | R12 |
+| clock-pin slew | at most 60 ps | 55.8 ps at SS (flow's own) | R12 |
+| registers on port paths | within 30 ps of the mean clock arrival | within 22.1 ps (flow's own) | R12 |
+| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out (goals of `eqs32`) | bench, sign-off `--only bench` at `dc1e127` |
+| grant to first egress beat | at most 6 cycles | 5 cycles | bench, same run |
+| RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.6% of lines; 29 of 30, 18 of 20 in control | sign-off `--only coverage,mutants` at `dc1e127` |
+| size | `cells` 100,000, synthesized cells at most 1.5 times that | 104,492 instances, 103,862 cells without buffers and ties: sign-off `size` passes | R12 |
+| starting utilization, outline | 52%, about 1.6:1 (locked goal 1.55 to 1.65) | 52.00%; die 357.318 x 222.480 um (79,496 um2), 1.606:1, fixed at the first placement and kept | R12 |
+| SLVT share | at most 35% of instances | 23.5% of the final cells (30,333 of 129,222) | R12 |
+| no 256x256 macro | none | none in the netlist and the placed DEF | R12 |
+| router markers | none | 0 | R12 |
+| scan chains | about 16, one clock each | 16 chains, 1,254 or 1,255 flip-flops on `clk`, 72 on `pclk` | R12 |
+| queue count | 32 in every build of the level | 32 in the synthesis summary and the floorplan report; the bench stops at the first `ID` read on a design of another count | R12, `make LEVEL=eqs32 bench-level-selftest` |
+| layout instances | | 311,548 (129,242 cells and macros, 12,768 taps, 118,971 decap cells, 50,567 fillers) | R12 |
+
+Open for `eqs32`:
+
+- The whole sign-off (R13) has not ended: timing, electrical, clocks, power,
+  IR drop, DRC, LVS and the audit of the constraints are not judged on this
+  level yet.
+- Global route ends with 134 tracks of overflow (116 after its first pass),
+  one track over the adjusted capacity on single gcell edges, every one with
+  free tracks, at both edges of link macro 3 and in the hub's south-west.
+  A trial detailed route from it ended with no router marker, so the level's
+  settings let detailed routing start from up to 150 tracks, and the row
+  `eqs32_global_route_overflow` stands in `signoff/pending`. A hub region
+  sized for 0.65 fill gave 95 tracks but a placement 100 ps short, and was
+  not taken (R12).
+- One mutant of the control draw more survives than at 24 queues
+  (18 of 20 against 19 of 20); the survivors are being traced.
+- The hold margin at FF is the flow's +10.0 ps; sign-off's figure is not in
+  yet (for `eqs` the two were 2 ps apart).
+
 ## Hand-off views
 
 `make views` builds them from the final layout into `build/views/`, one corner
@@ -124,6 +183,11 @@ says how to place and connect the block.
 | Liberty timing model at SS and FF | `views/eqs_top_ss.lib`, `views/eqs_top_ff.lib` | `build/views/` |
 | pin order for both neighbours, west and east | `views/eqs_top_pins.csv`, `views/eqs_top_pins.tcl`, `doc/pin_order.rst` | `build/views/` |
 | gate netlist, SPEF, GDS, integration SDC | | `build/views/` |
+| the same for `eqs32` (`make LEVEL=eqs32 views`) | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
+
+The two levels have different outlines and pin positions, so a stack of ports
+uses one level throughout. The Liberty libraries are named `eqs_top_ss` and
+`eqs_top_ff` for `eqs`, and `eqs32_top_ss` and `eqs32_top_ff` for `eqs32`.
 
 `make check-pin-order` compares the committed pin order with the final DEF
 (and `thru_out[i]` with the x of `thru_in[i]`), and `make check-views` compares
@@ -138,21 +202,27 @@ routed runs R07 to R10 called for no change to it: their findings were
 settled in the flow (port buffers, macro spacing) and in the sign-off
 configuration (unread inputs that the interface note ignores). From now on an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit message.
+its commit message. The one change since, at commit `6f54e9f`, lets each
+level's design description select the queue count (the define
+`EQS_NUM_QUEUES`, 24 where none is given), since the sign-off command and the
+bench elaborate the top without a parameter override.
 
 ## Use
 
-The test command, which CI runs, is
+Every target builds the level `eqs` unless `LEVEL=eqs32` is given, for
+example `make LEVEL=eqs32 place`; the build folder of `eqs32` is
+`build/eqs32/`. The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
+For each level, it runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the four-state reset run, synthesis, floorplan, power grid, scan and
 placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal placement or an unconnected supply), the project's own
 checks of the layout, a scan shift through every chain of the placed netlist,
 the equivalence check of the placed netlist against the RTL, and the sign-off
-command's early check on the placed DEF. It takes about 20 minutes. Other
+command's early check on the placed DEF, and the bench's queue-count check
+(`make bench-level-selftest`); then the self-tests of the own checks. Other
 targets: `make synth`, `make place`, `make equiv`, `make early`, the layout
 stages `make cts`, `make groute`, `make route`, `make eco`, `make final` and
 `make gds`, `make views`,
