@@ -2078,12 +2078,20 @@ module eqs_tb;
       // turn from reset puts all of these in one bank, and each of the four
       // offsets gives another bank. While the strict queue is chased, each
       // of the twelve receives a cell, so link writes to the bank being
-      // read wait in its buffer until it is full and ingress stalls.
-      for (int offset = 0; offset < 4; offset++) begin
+      // read wait in its buffer until it is full and ingress stalls. The
+      // strict queue also receives a cell, after the first ahead of the
+      // twelve, so that its chase reads a link whose write still waits in
+      // entry ahead of that buffer. Every bank gets a read hit in each of
+      // the entries 0 to 4, which are all that the stall lets fill.
+      for (int run = 0; run < 20; run++) begin
+        int offset;
+        int ahead;
         int chase;
         int tails[$];
         int others[$];
         int prefill[$];
+        offset = run % 4;
+        ahead = run / 4;
         chase = 1 + offset;
         tails.delete();
         others.delete();
@@ -2113,8 +2121,11 @@ module eqs_tb;
         wait_cycles(16);
         pause_drive = 8'h00;
         wait_cycles(4);
-        foreach (tails[i])
+        foreach (tails[i]) begin
+          if (i == ahead)
+            void'(push_packet(chase, $urandom_range(64, 1)));
           void'(push_packet(tails[i], $urandom_range(64, 1)));
+        end
         wait_drained(5000);
       end
       check_status_registers();
