@@ -127,8 +127,9 @@ built by the same scripts as `eqs` with the settings of
 release 1.0's synthesized netlist, final DEF, final netlist, GDS and views
 byte for byte, so release 1.0 stands unchanged. The whole sign-off of
 `eqs32`, `make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` from a clean clone
-of `dc1e127`, is run R13; it has not ended, so no figure below is a
-sign-off figure yet, and `eqs32` is not signed off. Release 1.1 (both levels
+of `67da24b` (R12's flow and views, and a stronger buffer test), is run R13;
+it has not ended, so no figure below is a sign-off figure yet, and `eqs32`
+is not signed off. Release 1.1 (both levels
 from one commit, recorded and with `--release`) is not made.
 
 The figures below are the flow's own (its extraction at SS unless stated),
@@ -141,9 +142,10 @@ from R12 at commit `dc1e127`, and the bench's at the same commit.
 | grant loop among 32 queues, link chase loop, SRAM read | one cycle each | +27.1, +275.2, +416.3 ps routed; +10.3, +309.7, +449.7 ps at placement | R12 |
 | clock-pin slew | at most 60 ps | 55.8 ps at SS (flow's own) | R12 |
 | registers on port paths | within 30 ps of the mean clock arrival | within 22.1 ps (flow's own) | R12 |
-| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out (goals of `eqs32`) | bench, sign-off `--only bench` at `dc1e127` |
+| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out (goals of `eqs32`) | bench, sign-off `--only bench,coverage` at `67da24b` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench, same run |
-| RTL coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.6% of lines; 29 of 30, 18 of 20 in control | sign-off `--only coverage,mutants` at `dc1e127` |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | same run |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 with the buffer test of `dc1e127`; with the buffer test of `67da24b`, 30 of 30 and 18 of 20 in a sign-off `--only` run on a copy of the project | sign-off `--only mutants` |
 | size | `cells` 100,000, synthesized cells at most 1.5 times that | 104,492 instances, 103,862 cells without buffers and ties: sign-off `size` passes | R12 |
 | starting utilization, outline | 52%, about 1.6:1 (locked goal 1.55 to 1.65) | 52.00%; die 357.318 x 222.480 um (79,496 um2), 1.606:1, fixed at the first placement and kept | R12 |
 | SLVT share | at most 35% of instances | 23.5% of the final cells (30,333 of 129,222) | R12 |
@@ -166,8 +168,20 @@ Open for `eqs32`:
   `eqs32_global_route_overflow` stands in `signoff/pending`. A hub region
   sized for 0.65 fill gave 95 tracks but a placement 100 ps short, and was
   not taken (R12).
-- One mutant of the control draw more survives than at 24 queues
-  (18 of 20 against 19 of 20); the survivors are being traced.
+- Two mutants of the control draw survive at 32 queues. Number 101 removes
+  the reset of `margin_pop[31]` in the scheduler, which is read only when
+  `popped[31]` is set; `popped` resets to 0 and `margin_pop` is loaded in
+  every cycle after reset, so the reset value never reaches an output (the
+  same mutation on the last queue at 24 also survives). Number 97 is the
+  unreachable entry 7 of bank 2's link write buffer, as for `eqs`. Mutant 30
+  (a link write buffer hit of bank 3 stuck at 0) survived at both levels
+  until the buffer test of `67da24b` made each entry 0 to 4 of every bank hit.
+- Assertions in the RTL, at both levels, are not held off during reset: in a run that starts
+  from random or unknown register values, some fire before the reset has
+  acted (for example the scheduler's `a_claim_owner` at 1 ns with all ones,
+  and assertions of the writer, buffer and queue manager in the simulator's
+  four-state runs). The sign-off bench starts from zeros and is not
+  affected, and netlists carry no assertions.
 - The hold margin at FF is the flow's +10.0 ps; sign-off's figure is not in
   yet (for `eqs` the two were 2 ps apart).
 
