@@ -390,3 +390,47 @@ We chose 2 ps as follows.
 The resets are not compared, because the block bounds them by
 ``set_max_delay`` while the models show ordinary setup arcs. The check still
 requires those arcs.
+
+Level eqs32
+-----------
+
+The level ``eqs32`` is the same RTL at 32 queues, hardened on its own outline.
+What is said above holds for it, with the figures of this section. Its views
+are built by ``make LEVEL=eqs32 views`` into ``build/eqs32/views`` and
+committed under ``views/eqs32/``, with its pin order in
+``doc/pin_order_eqs32.rst``. Its Liberty libraries are named ``eqs32_top_ss``
+and ``eqs32_top_ff``, and the cell is ``eqs_top`` in both levels, so a top
+must read the views of one level only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``eqs``
+     - ``eqs32``
+   * - die (um)
+     - 345.006 x 216.000
+     - 357.318 x 222.480
+   * - ``thru_in`` and ``thru_out`` pin centres, x (um)
+     - 147.804 to 213.372
+     - 155.004 to 219.468
+   * - M9 supply straps, ``VSS`` and ``VDD`` centres (um)
+     - 4.86 + 5.4 k and 7.56 + 5.4 k, k = 0 to 62
+     - 4.86 + 5.4 k and 7.56 + 5.4 k, k = 0 to 64
+   * - extent of the straps in y (um)
+     - 2.151 to 213.849
+     - 2.151 to 220.329
+
+Because the outline and the pass-through pins differ, copies of the two
+levels can't be stacked on each other: a column of ports uses one level
+throughout. The west and east pins keep their sides and layers, but their
+positions come from the pin placer on each outline, so a neighbour's
+floorplan takes them from the level's own ``eqs_top_pins.csv``.
+
+The layout of ``eqs32`` is made with the same copies of the memories' LEF
+views as ``eqs`` (section Estimates), and the same clearance between pins and
+supply bars is asked of the memories' own layouts.
+
+The sign-off drop and power of ``eqs32`` come from its whole sign-off run
+(R13), which had not ended when these notes were written, so the top must
+not yet budget the block's own drop from them.
