@@ -1123,8 +1123,11 @@ outline and regions below, beside those of ``eqs``.
 The hub fits in the corridor at a density of 0.70 and takes no room in the
 central band (review row DR-19). The central band is the core height less two
 macro rows of 84 um (review row DR-21). The outline is fixed at this first
-placement and kept from then on, and its die area is to join the level's
-goals in ``signoff/eqs32.toml``.
+placement and kept from then on, and its die area (79,475 to 79,515 um2)
+stands as a goal in ``signoff/eqs32.toml``. Global route of this placement
+ends with 134 tracks of overflow, and detailed routing with no router marker
+(run record R12), so the level's settings let detailed routing start from up
+to 150 tracks.
 
 Placed timing at SS, against ``eqs`` at placement in its release build:
 
@@ -1164,4 +1167,7 @@ flow (port buffers, macro spacing, repair margins, the ECO stage, the memory
 views and pin stubs) and in the sign-off configuration (unread inputs that
 this specification ignores, the memory views). From
 the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message.
+failing test, named in its commit message. The one change since lets each level's design
+description select the queue count (the define ``EQS_NUM_QUEUES``, 24 where
+none is given), because the sign-off command and the bench elaborate the top
+without a parameter override.
