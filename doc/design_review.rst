@@ -217,9 +217,10 @@ the queue manager (Queue manager models, in the same folder).
        before the outline changes.
      - Run R12: the floorplan report of ``eqs32`` gives a region of 105.4 x
        169.0 um within the corridor, with 75,080 cells of 10,622.8 um2 at a
-       density of 0.70, and the grant loop has +10.3 ps at placement at SS.
-       Grant loop at global route and sign-off: run record of the first
-       ``eqs32`` sign-off run; open.
+       density of 0.70, and the grant loop has +10.3 ps at placement, +4.8 ps
+       at global route and +27.1 ps routed at SS (flow's figures). Run R13:
+       sign-off's worst setup path, the grant from the queue manager's
+       ``head_ready`` into the scheduler among 32 queues, has +27.6 ps at SS.
    * - DR-20
      - medium
      - The bench reads the queue count from ``ID``. A selection of 32 queues
@@ -256,13 +257,16 @@ the queue manager (Queue manager models, in the same folder).
        power and the 52.0 mW estimate. The drop analysis carries both macro
        figures, which errs high.
      - Power report of run R11, in the plan (section Power grid) and the
-       integration notes (sections Power and Estimates). Power and drop of
-       ``eqs32``: run record of the first ``eqs32`` sign-off run; open.
+       integration notes (sections Power and Estimates). Run R13 gives
+       ``eqs32`` apart in the same way: 140.9 mW, of which 37.3 mW logic,
+       51.6 mW the macros' Liberty power and 52.0 mW the estimate, with a
+       drop of 0.49% (VDD) and 0.57% (VSS).
    * - DR-23
      - low
      - Every pending row of ``eqs32`` was keyed ``eqs32:...``, but misses of
        the project's own scripts stand under keys without a colon.
      - Sign-off checks use ``eqs32:CHECK``, and the project's own scripts
        use keys such as ``eqs32_global_route_overflow``.
-     - The pending list (``signoff/pending``) at each commit of ``eqs32``;
-       open, since it holds no row of ``eqs32`` yet.
+     - The pending list (``signoff/pending``) at each commit of ``eqs32``.
+       It holds one row of the level, ``eqs32_global_route_overflow``, an own
+       item, and no sign-off row, since run R13 passed every check.

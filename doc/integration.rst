@@ -431,6 +431,34 @@ The layout of ``eqs32`` is made with the same copies of the memories' LEF
 views as ``eqs`` (section Estimates), and the same clearance between pins and
 supply bars is asked of the memories' own layouts.
 
-The sign-off drop and power of ``eqs32`` come from its whole sign-off run
-(R13), which had not ended when these notes were written, so the top must
-not yet budget the block's own drop from them.
+The block's own drop and power of ``eqs32``, fed at its M9 pins as for
+``eqs``, are from its whole sign-off run R13 (TT, ``workload`` test):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eqs`` (R11)
+     - ``eqs32`` (R13)
+   * - static drop, ``VDD``
+     - 0.49% (3.45 mV)
+     - 0.49% (3.42 mV), worst at ``rebuffer4599`` (271.2, 220.1) um
+   * - static drop, ``VSS``
+     - 0.54% (3.81 mV)
+     - 0.57% (4.00 mV), worst at ``_127676_`` (66.3, 219.8) um
+   * - power
+     - 138.0 mW
+     - 140.9 mW
+   * - of it logic
+     - 34.2 mW
+     - 37.3 mW
+   * - of it the macros' Liberty power
+     - 51.8 mW
+     - 51.6 mW
+   * - of it the specified macro estimate
+     - 52.0 mW
+     - 52.0 mW
+
+The same caveats hold: the drop carries both macro figures and is fed over
+every M9 strap, so it errs high, and the top's drop at the block's pins must
+stay within 2.5% less the block's own figure on each rail.

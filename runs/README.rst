@@ -138,3 +138,13 @@ Each run has a record beside this file.
      - 0 router markers
      - 18,140
      - r12_eqs32_first_layout.rst
+   * - R13
+     - eqs32
+     - ``make LEVEL=eqs32 signoff`` from a clean clone of ``67da24b``, recorded, SIGNOFF PASS; layout byte for byte R12's
+     - +27.6 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 134 at global route
+     - 0 router markers; deck passes (own draw and seeds 2 to 7)
+     - 18,140
+     - r13_eqs32_signoff.rst

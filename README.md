@@ -49,7 +49,7 @@ release, whose flow reports equal R10's (the same layout), and the bench for fig
 | modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.45 ns, hold as in `func` | R11 |
 | grant loop, link chase loop, SRAM read | one cycle each | routed +46.3, +236.4, +457.9 ps (flow's extraction) | R11 |
 | clock-pin slew at TT | at most 60 ps | pass (sign-off `clocks`, 16 of 16): 32.6 ps; the flow's own session at TT reads 58.2 ps at worst on a clock gate's clock pin (`u_buffer.g_chan[2].u_read_gate.u_icg`) | R11; the flow's TT session R10 |
-| registers on port paths | within 30 ps of the mean clock arrival | pass (sign-off `clocks`): within 21.3 ps of the mean; clock skew 35.9 ps, latency 306 ps at SS | R11 |
+| registers on port paths | sign-off `clocks`: within 5% of the period (55.6 ps) of the mean clock arrival | pass: within 21.3 ps of the mean; clock skew 35.9 ps, latency 306 ps at SS | R11 |
 | slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.252 ns of 0.32 at SS, every port buffered | R11 |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
@@ -76,7 +76,8 @@ size, the testbench and reference model with coverage and mutants,
 constraints for both modes, the floorplan, power grid, scan insertion,
 placement, clock tree, global and detailed routing, the routed ECO stage, fill
 and GDS, the hand-off views and pin order with their checks, the project's own
-checks, CI through placement, and release 1.0. The release run R11 passes
+checks, CI through placement for both levels, release 1.0, and the level
+`eqs32` to SIGNOFF PASS (R13, below). The release run R11 passes
 `rebuilt`,
 `size`, `design`, `placement`, `structure`, `grid`, `crossings`, `equiv`,
 `lvs`, `bench`, `rtl`, `coverage`, `macros`, `parasitics`, `electrical`,
@@ -122,44 +123,60 @@ Open:
 `eqs32` is the frozen RTL at 32 queues, selected by `designs/eqs32.json`,
 built by the same scripts as `eqs` with the settings of
 `flow/levels/eqs32.tcl` and signed off by `signoff/eqs32.toml`
-(`make LEVEL=eqs32 ...`). Its first layout is run R12, at commit `dc1e127`
-(record `runs/r12_eqs32_first_layout.rst`). At that commit `eqs` rebuilds to
-release 1.0's synthesized netlist, final DEF, final netlist, GDS and views
-byte for byte, so release 1.0 stands unchanged. The whole sign-off of
-`eqs32`, `make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` from a clean clone
-of `67da24b` (R12's flow and views, and a stronger buffer test), is run R13;
-it has not ended, so no figure below is a sign-off figure yet, and `eqs32`
-is not signed off. Release 1.1 (both levels
-from one commit, recorded and with `--release`) is not made.
+(`make LEVEL=eqs32 ...`). Its first layout is run R12 (record
+`runs/r12_eqs32_first_layout.rst`), after which `eqs` rebuilt to release
+1.0's synthesized netlist, final DEF, final netlist, GDS and views byte for
+byte, so release 1.0 stands unchanged.
 
-The figures below are the flow's own (its extraction at SS unless stated),
-from R12 at commit `dc1e127`, and the bench's at the same commit.
+**`eqs32` is signed off** by run R13 (record `runs/r13_eqs32_signoff.rst`):
+`make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` in a clean clone of main
+at commit `67da24b` rebuilt the level from the RTL to GDS (R12's layout, byte
+for byte) and its views, passed every own step (8 passed, 0 failed) and ended
+its whole `signoff run` with **SIGNOFF PASS**: 28 checks passed, and `lock`
+(no source of the locked limits beside a clean clone), `frozen`, `antenna`,
+`levels`, `faults` and `record` (figures written to `runs/signoff.csv`) do
+not apply. Release 1.1 is not made: it needs `make signoff` of `eqs` from a
+clean clone of the same commit and a `--release` run of each level, which
+were not run to their end in this state.
+
+The figures below are from R13 at commit `67da24b` (sign-off, and the flow's
+own reports of the same layout, which are R12's).
 
 | target | required | measured for `eqs32` | run |
 |---|---|---|---|
-| core clock at SS, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | +20.2 ps routed (FF +260.5); +2.0 ps at placement | R12 |
-| hold at SS and FF | >= 0 | +25.8 ps (SS), +10.0 ps (FF), with the 10 ps repair margin of `eqs` | R12 |
-| grant loop among 32 queues, link chase loop, SRAM read | one cycle each | +27.1, +275.2, +416.3 ps routed; +10.3, +309.7, +449.7 ps at placement | R12 |
-| clock-pin slew | at most 60 ps | 55.8 ps at SS (flow's own) | R12 |
-| registers on port paths | within 30 ps of the mean clock arrival | within 22.1 ps (flow's own) | R12 |
-| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out (goals of `eqs32`) | bench, sign-off `--only bench,coverage` at `67da24b` |
-| grant to first egress beat | at most 6 cycles | 5 cycles | bench, same run |
-| RTL coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | same run |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20 with the buffer test of `dc1e127`; with the buffer test of `67da24b`, 30 of 30 and 18 of 20 in a sign-off `--only` run on a copy of the project | sign-off `--only mutants` |
-| size | `cells` 100,000, synthesized cells at most 1.5 times that | 104,492 instances, 103,862 cells without buffers and ties: sign-off `size` passes | R12 |
-| starting utilization, outline | 52%, about 1.6:1 (locked goal 1.55 to 1.65) | 52.00%; die 357.318 x 222.480 um (79,496 um2), 1.606:1, fixed at the first placement and kept | R12 |
-| SLVT share | at most 35% of instances | 23.5% of the final cells (30,333 of 129,222) | R12 |
-| no 256x256 macro | none | none in the netlist and the placed DEF | R12 |
-| router markers | none | 0 | R12 |
-| scan chains | about 16, one clock each | 16 chains, 1,254 or 1,255 flip-flops on `clk`, 72 on `pclk` | R12 |
-| queue count | 32 in every build of the level | 32 in the synthesis summary and the floorplan report; the bench stops at the first `ID` read on a design of another count | R12, `make LEVEL=eqs32 bench-level-selftest` |
-| layout instances | | 311,548 (129,242 cells and macros, 12,768 taps, 118,971 decap cells, 50,567 fillers) | R12 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off +27.6 ps in `func` (TT +199.0, FF +258.2); the flow's own extraction +20.2 ps | R13 |
+| hold at SS, TT and FF | >= 0 | sign-off +25.2, +15.3, +8.6 ps, both modes; the flow's own +25.8 ps (SS), +10.0 ps (FF), with the 10 ps repair margin of `eqs` | R13 |
+| modes `func` and `shift` | both timed | both timed at SS, TT and FF; `shift` setup +6.47 ns | R13 |
+| grant among 32 queues, link chase loop, SRAM read | one cycle each | sign-off's worst path is the grant (queue manager `head_ready` into the scheduler's `owns`), +27.6 ps; the flow's routed grant loop, chase loop and data read +27.1, +275.2, +416.3 ps | R13 |
+| clock-pin slew at TT | at most 60 ps | pass (sign-off `clocks`, 16 of 16): 28.3 ps | R13 |
+| registers on port paths | sign-off `clocks`: within 5% of the period (55.6 ps) of the mean clock arrival | pass: within 31.4 ps of the mean; clock skew 47.4 ps, latency 318 ps at SS | R13 |
+| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.258 ns of 0.32 at SS | R13 |
+| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out (goals of `eqs32`) | R13 |
+| grant to first egress beat | at most 6 cycles | 5 cycles | R13 |
+| RTL coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | R13 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | R13 |
+| gate-level runs | every run on both netlists | 24 of 24 | R13 |
+| size | `cells` 100,000, synthesized cells at most 1.5 times that | 104,492 instances, 103,862 cells without buffers and ties: sign-off `size` passes | R13 |
+| starting utilization, outline | 52%, about 1.6:1 (locked goal 1.55 to 1.65) | 52.00%; die 357.318 x 222.480 um (79,496 um2), 1.606:1, fixed at the first placement and kept (goal on the die area) | R13 |
+| SLVT share | at most 35% of instances | 23.5% of the final cells (30,333 of 129,222) | R13 |
+| macro area | 23,876.2 um2 | 23,876.2 um2 | R13 |
+| no 256x256 macro | none | none in the netlist and the final DEF | R13 |
+| static IR drop | within 2.5% per rail | VDD 0.49% (3.42 mV), VSS 0.57% (4.00 mV); estimates | R13 |
+| power | | 140.9 mW at TT on the `workload` test: 37.3 mW of logic, 51.6 mW of the macros' own Liberty power and the specification's 52.0 mW for the macros, which sign-off adds | R13 |
+| DRC | no class beyond a stock block's | pass (3 of 3 on 166 of 828 windows); six more draws (`--seed 2` to `7`) pass; windows that no draw took are unchecked | R13 |
+| LVS | clean | pass (metal and vias traced to every pin; the macros are black boxes) | R13 |
+| scan chains | about 16, one clock each | 16 chains, 1,254 or 1,255 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R13 |
+| no unknown control output after reset | none | none in the four-state run | R13 |
+| queue count | 32 in every build of the level | 32 in the synthesis summary and the floorplan report; the bench stops at the first `ID` read on a design of another count, on RTL and netlists, and sign-off's bench fails when the level expects 24 | R12, R13, `make LEVEL=eqs32 bench-level-selftest` |
+| layout instances | | 311,548 (129,242 cells and macros, 12,768 taps, 118,971 decap cells, 50,567 fillers) | R13 |
+
+The port registers of `eqs32` stand 31.4 ps from the mean at SS, against
+21.3 ps for `eqs`. Sign-off's bar on ASAP7 is 5% of the period, 55.6 ps; an
+earlier version of this README gave the bar as 30 ps, which `eqs32` would
+miss by 1.4 ps.
 
 Open for `eqs32`:
 
-- The whole sign-off (R13) has not ended: timing, electrical, clocks, power,
-  IR drop, DRC, LVS and the audit of the constraints are not judged on this
-  level yet.
 - Global route ends with 134 tracks of overflow (116 after its first pass),
   one track over the adjusted capacity on single gcell edges, every one with
   free tracks, at both edges of link macro 3 and in the hub's south-west.
@@ -182,8 +199,9 @@ Open for `eqs32`:
   and assertions of the writer, buffer and queue manager in the simulator's
   four-state runs). The sign-off bench starts from zeros and is not
   affected, and netlists carry no assertions.
-- The hold margin at FF is the flow's +10.0 ps; sign-off's figure is not in
-  yet (for `eqs` the two were 2 ps apart).
+- The hold margin at FF is thin: +8.6 ps at sign-off (the flow's own
+  +10.0 ps), against a block's hold that can read a few picoseconds worse
+  in the chip's flat timing.
 
 ## Hand-off views
 
@@ -236,7 +254,9 @@ nothing, an illegal placement or an unconnected supply), the project's own
 checks of the layout, a scan shift through every chain of the placed netlist,
 the equivalence check of the placed netlist against the RTL, and the sign-off
 command's early check on the placed DEF, and the bench's queue-count check
-(`make bench-level-selftest`); then the self-tests of the own checks. Other
+(`make bench-level-selftest`); then the self-tests of the own checks. It
+took 21.5 minutes for both levels on a clean clone of commit `f991932`, with a
+whole sign-off run beside it on the same machine. Other
 targets: `make synth`, `make place`, `make equiv`, `make early`, the layout
 stages `make cts`, `make groute`, `make route`, `make eco`, `make final` and
 `make gds`, `make views`,
@@ -251,7 +271,8 @@ macro, threshold, pin order and view checks on the final layout and a whole
 `signoff run`. Its audit of the constraints searches from every port bit
 twice and is the longest check: the whole run took 2 h 22 min in R11 and
 4 h 30 min in R10, so `make signoff` takes between 2.5 and 5 hours by
-machine. It runs outside CI, and prints how
+machine. `make LEVEL=eqs32 signoff` does the same for `eqs32`; its whole run
+took 3 h 10 min in R13 on this machine. It runs outside CI, and prints how
 many of these steps passed. `make signoff SIGNOFF_FLAGS=--record` records the
 run's figures in `runs/signoff.csv`, and `make readme-picture` writes the
 README's picture of the final layout.
