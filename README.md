@@ -136,8 +136,10 @@ its whole `signoff run` with **SIGNOFF PASS**: 28 checks passed, and `lock`
 (no source of the locked limits beside a clean clone), `frozen`, `antenna`,
 `levels`, `faults` and `record` (figures written to `runs/signoff.csv`) do
 not apply. Release 1.1 is not made: it needs `make signoff` of `eqs` from a
-clean clone of the same commit and a `--release` run of each level, which
-were not run to their end in this state.
+clean clone of the same commit and a `--release` run of each level. The
+first of these (run R14) rebuilt `eqs` at `67da24b` byte for byte (the MD5
+sums of release 1.0) and passed its seven own steps before the sign-off run,
+which had not ended at this commit; the `--release` runs were not started.
 
 The figures below are from R13 at commit `67da24b` (sign-off, and the flow's
 own reports of the same layout, which are R12's).
