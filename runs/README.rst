@@ -145,6 +145,6 @@ Each run has a record beside this file.
      - 0
      - +8.6 (FF, sign-off)
      - 134 at global route
-     - 0 router markers; deck passes (own draw and seeds 2 to 9)
+     - 0 router markers; deck passes (own draw and seeds 2 to 10)
      - 18,140
      - r13_eqs32_signoff.rst

@@ -140,8 +140,8 @@ More DRC draws
 
 On the working repository's build of the same layout (GDS ``4c01d8ec...``),
 ``signoff run signoff/eqs32.toml --only drc --seed N -j 4`` passed for
-N = 2 to 9, each on 166 of the 828 windows, 3 of 3 items (about 1,400 to
-1,900 s each). With the run's own draw, nine draws passed. Windows that no
+N = 2 to 10, each on 166 of the 828 windows, 3 of 3 items (about 1,400 to
+1,900 s each). With the run's own draw, ten draws passed. Windows that no
 draw took are unchecked, and their number was not counted.
 
 Queue count at sign-off

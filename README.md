@@ -165,7 +165,7 @@ own reports of the same layout, which are R12's).
 | no 256x256 macro | none | none in the netlist and the final DEF | R13 |
 | static IR drop | within 2.5% per rail | VDD 0.49% (3.42 mV), VSS 0.57% (4.00 mV); estimates | R13 |
 | power | | 140.9 mW at TT on the `workload` test: 37.3 mW of logic, 51.6 mW of the macros' own Liberty power and the specification's 52.0 mW for the macros, which sign-off adds | R13 |
-| DRC | no class beyond a stock block's | pass (3 of 3 on 166 of 828 windows); eight more draws (`--seed 2` to `9`) pass; windows that no draw took are unchecked | R13 |
+| DRC | no class beyond a stock block's | pass (3 of 3 on 166 of 828 windows); nine more draws (`--seed 2` to `10`) pass; windows that no draw took are unchecked | R13 |
 | LVS | clean | pass (metal and vias traced to every pin; the macros are black boxes) | R13 |
 | scan chains | about 16, one clock each | 16 chains, 1,254 or 1,255 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R13 |
 | no unknown control output after reset | none | none in the four-state run | R13 |
