@@ -148,3 +148,13 @@ Each run has a record beside this file.
      - 0 router markers; deck passes (own draw and seeds 2 to 10)
      - 18,140
      - r13_eqs32_signoff.rst
+   * - R14
+     - eqs
+     - ``make signoff`` from a clean clone of ``67da24b``, recorded, SIGNOFF PASS; release 1.0 rebuilt byte for byte
+     - +32.2 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 45 at global route
+     - 0 router markers; deck passes (154 windows)
+     - 15,377
+     - r14_eqs_signoff.rst

@@ -137,9 +137,10 @@ its whole `signoff run` with **SIGNOFF PASS**: 28 checks passed, and `lock`
 `levels`, `faults` and `record` (figures written to `runs/signoff.csv`) do
 not apply. Release 1.1 is not made: it needs `make signoff` of `eqs` from a
 clean clone of the same commit and a `--release` run of each level. The
-first of these (run R14) rebuilt `eqs` at `67da24b` byte for byte (the MD5
-sums of release 1.0) and passed its seven own steps before the sign-off run,
-which had not ended at this commit; the `--release` runs were not started.
+first of these, run R14 (record `runs/r14_eqs_signoff.rst`), rebuilt `eqs`
+at `67da24b` byte for byte (the MD5 sums of release 1.0), passed all eight
+steps and ended with **SIGNOFF PASS** (28 checks), with the figures of R11;
+the `--release` runs of the two levels at `67da24b` were not run.
 
 The figures below are from R13 at commit `67da24b` (sign-off, and the flow's
 own reports of the same layout, which are R12's).
