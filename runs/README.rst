@@ -158,3 +158,13 @@ Each run has a record beside this file.
      - 0 router markers; deck passes (154 windows)
      - 15,377
      - r14_eqs_signoff.rst
+   * - R15
+     - eqs32
+     - global route overflow: two more attempts at its cause and seven trials, through global route; none taken
+     - +2.0 (placed, R12's flow)
+     - 
+     - +2.8 (FF, global route)
+     - 134 kept; 90 to 947 in the trials
+     - not run
+     - 
+     - r15_eqs32_overflow.rst
