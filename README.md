@@ -185,9 +185,14 @@ Open for `eqs32`:
   free tracks, at both edges of link macro 3 and in the hub's south-west.
   A trial detailed route from it ended with no router marker, so the level's
   settings let detailed routing start from up to 150 tracks, and the row
-  `eqs32_global_route_overflow` stands in `signoff/pending`. A hub region
-  sized for 0.65 fill gave 95 tracks but a placement 100 ps short, and was
-  not taken (R12).
+  `eqs32_global_route_overflow` stands in `signoff/pending`. Three attempts
+  at its cause were not taken: a hub region sized for 0.65 fill (95 tracks,
+  placement 100 ps short, R12), a half-density strip east of link macro 3
+  (157 tracks) and a second placement after the setup repair (147 tracks,
+  R15). Both places are where the hub is packed to 85 to 100% by the grant
+  loop's repair. Attempts 1 and 3 together gave 90 tracks with setup held,
+  but 50 clock pins over the flow's 60 ps bar at SS (R15); that needs a
+  clock tree fix and a new layout and sign-off of `eqs32`.
 - Two mutants of the control draw survive at 32 queues. Number 101 removes
   the reset of `margin_pop[31]` in the scheduler, which is read only when
   `popped[31]` is set; `popped` resets to 0 and `margin_pop` is loaded in
