@@ -168,3 +168,13 @@ Each run has a record beside this file.
      - not run
      - 
      - r15_eqs32_overflow.rst
+   * - R16
+     - eqs32
+     - release 1.1: ``signoff run --release`` on R13's build of ``67da24b``, SIGNOFF PASS
+     - +27.6 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 134 at global route
+     - 0 router markers; deck passes (166 windows)
+     - 18,140
+     - r16_release_1_1.rst

@@ -1,0 +1,72 @@
+R16 and R17: release 1.1, ``--release`` runs of both levels at 67da24b
+=====================================================================
+
+Release 1.1 is commit ``67da24b``, with both levels. Each was first signed
+off by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of that
+commit (``eqs32`` in R13, ``eqs`` in R14). R16 and R17 are the whole
+``signoff run --release`` of each level on the build of those clones. They
+ran in the working repository, since the lock check reads the locked limits
+beside it, at commit ``ed9295e``, whose configuration, constraints, RTL,
+bench, flow and committed views are those of ``67da24b`` (the commits after it
+change only documents, run records and ``runs/signoff.csv``, which the
+``record`` check reads). The builds were the clones' own: for ``eqs32`` a copy
+of R13's ``build/eqs32``, and for ``eqs`` the working build, whose
+synthesized netlist, final DEF and GDS have the MD5 sums of R14's clone
+(``d59127a8...``, ``8a702585...``, ``3a3577ee...``).
+
+The layouts are those of R12 (``eqs32``, picture ``r12_final.png``) and R10
+(``eqs``, picture ``r10_final.png``), rebuilt byte for byte.
+
+.. image:: r12_final.png
+   :width: 100%
+
+R16: eqs32
+----------
+
+``signoff run signoff/eqs32.toml --release -j 6 --out
+build/eqs32/signoff/release`` started at 13:37 UTC and ended at 16:58 UTC
+(12,196 s, most of it in the audit of the constraints). Its report has
+``release`` true and the verdict PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   PASS  drc          3 of 3 items passed, 3266 s
+           note: the deck ran on 166 of the die's 828 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3406 s
+           note: survivor 97 (control): rtl/eqs_qmgr.sv:407: ...
+           note: survivor 101 (control): rtl/eqs_sched.sv:476: ...
+   PASS  clocks       16 of 16 items passed, 12193 s
+   PASS  sdc          21 of 21 items passed, 12196 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS eqs32: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` compared the 18 measured figures with R13's rows of
+``runs/signoff.csv`` and found each equal, so the figures of R13 stand for
+release 1.1: setup SS +27.6 ps (TT +199.0, FF +258.2), ``shift`` +6.47 ns,
+hold SS/TT/FF +25.2/+15.3/+8.6 ps, clock slew 28.3 ps, port registers within
+31.4 ps of the mean, skew 47.4 ps, IR drop 0.57% (4.00 mV, worst rail),
+140.9 mW, coverage 99.6% of lines and 99.0% of branches, mutants 30 of 30
+and 18 of 20 in control.
+
+R17: eqs
+--------
+
+``signoff run signoff/eqs.toml --release -j 6 --out build/signoff/release11``
+started at 16:58 UTC, after R16. It had not ended at this commit.
+
+Not judged by these runs
+------------------------
+
+- ``signoff/pending`` holds two rows of the project's own, the global route
+  overflow of each level (45 tracks for ``eqs``, 134 for ``eqs32``), which the
+  sign-off command does not judge. Detailed routing of both ends with no
+  router marker.
+- The DRC deck ran on its own draw of the windows. More draws on the same
+  layouts, each with its own output folder (``signoff run ... --only drc
+  --seed N -j 4``), are listed in the README with the number of windows that
+  they reached together.
+- The runs were made in the working repository on copies of the clones'
+  builds, not in the clones themselves.

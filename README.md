@@ -135,12 +135,14 @@ for byte) and its views, passed every own step (8 passed, 0 failed) and ended
 its whole `signoff run` with **SIGNOFF PASS**: 28 checks passed, and `lock`
 (no source of the locked limits beside a clean clone), `frozen`, `antenna`,
 `levels`, `faults` and `record` (figures written to `runs/signoff.csv`) do
-not apply. Release 1.1 is not made: it needs `make signoff` of `eqs` from a
-clean clone of the same commit and a `--release` run of each level. The
-first of these, run R14 (record `runs/r14_eqs_signoff.rst`), rebuilt `eqs`
-at `67da24b` byte for byte (the MD5 sums of release 1.0), passed all eight
-steps and ended with **SIGNOFF PASS** (28 checks), with the figures of R11;
-the `--release` runs of the two levels at `67da24b` were not run.
+not apply. Run R14 (record `runs/r14_eqs_signoff.rst`) did the same for
+`eqs` at `67da24b`: it rebuilt `eqs` byte for byte (the MD5 sums of release
+1.0), passed all eight steps and ended with **SIGNOFF PASS** (28 checks),
+with the figures of R11. The `--release` run of `eqs32` on that build, R16
+(record `runs/r16_release_1_1.rst`), ended with **SIGNOFF PASS** under the
+release bars (30 checks passed, `lock` and `record` among them, its figures
+equal to R13's). The `--release` run of `eqs`, R17, had not ended at this
+commit, so release 1.1 is not stated yet.
 
 The figures below are from R13 at commit `67da24b` (sign-off, and the flow's
 own reports of the same layout, which are R12's).
