@@ -55,7 +55,22 @@ R17: eqs
 --------
 
 ``signoff run signoff/eqs.toml --release -j 6 --out build/signoff/release11``
-started at 16:58 UTC, after R16. It had not ended at this commit.
+first started at 16:58 UTC, after R16. Its audit of the constraints failed
+when the disk filled up, and the four audit checks ended in ERROR:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3056 s
+   PASS  mutants      2 of 2 items passed, 3165 s
+   ERROR sdc          0 of 1 items passed, 4084 s
+           error run: openroad exited with 1: Error: error writing "file4": no space left on device
+
+The disk had been filled by the extra DRC draws run beside it (below): each
+draw keeps about 1.5 GB of window layouts in its output folder, and 30 draws
+of both levels were on the disk. Every other check of that attempt passed
+(28 of the 32 that apply). The draws' window layouts were deleted once the
+windows had been counted, and the run was started again at 18:31 UTC on the
+same build.
 
 Not judged by these runs
 ------------------------

@@ -141,8 +141,9 @@ not apply. Run R14 (record `runs/r14_eqs_signoff.rst`) did the same for
 with the figures of R11. The `--release` run of `eqs32` on that build, R16
 (record `runs/r16_release_1_1.rst`), ended with **SIGNOFF PASS** under the
 release bars (30 checks passed, `lock` and `record` among them, its figures
-equal to R13's). The `--release` run of `eqs`, R17, had not ended at this
-commit, so release 1.1 is not stated yet.
+equal to R13's). The first `--release` run of `eqs`, R17, failed in its
+audit when the disk filled up (the record says why); it was started again
+and had not ended at this commit, so release 1.1 is not stated yet.
 
 The figures below are from R13 at commit `67da24b` (sign-off, and the flow's
 own reports of the same layout, which are R12's).
