@@ -72,6 +72,39 @@ of both levels were on the disk. Every other check of that attempt passed
 windows had been counted, and the run was started again at 18:31 UTC on the
 same build.
 
+More DRC draws
+--------------
+
+Beside R16 and R17, ``signoff run signoff/LEVEL.toml --only drc --seed N -j 4``
+ran on the released layouts, each with its own output folder, two or three at
+a time. Every draw that ended passed 3 of 3 (about 1,450 to 1,900 s each).
+Two draws (``eqs`` seed 17, ``eqs32`` seed 25) ended in ERROR when the disk
+filled up and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws that passed
+     - distinct windows reached
+     - windows not checked
+   * - ``eqs``
+     - the run's own (R11, R14, R17), seeds 2 to 10 (R10, R11), 11 to 16
+     - 523 of 770, without seed 2
+     - 247
+   * - ``eqs32``
+     - the run's own (R13, R16), seeds 2 to 10 (R13), 11 to 19, 21 and 23
+     - 591 of 828
+     - 237
+
+Windows were told apart by the layers, shape counts and extents of each
+window's clipped GDS in the draws' output folders; the run's own draw and the
+``--release`` run's, which share a seed, gave the same windows. R10's seed 2
+draw of ``eqs`` was no longer on disk, so the windows that it alone reached
+are not in the count. The draws favour some windows (a few were in every
+draw), so more draws reach fewer new windows each time: the last draws of
+``eqs32`` added about ten each.
+
 Not judged by these runs
 ------------------------
 
@@ -79,9 +112,7 @@ Not judged by these runs
   overflow of each level (45 tracks for ``eqs``, 134 for ``eqs32``), which the
   sign-off command does not judge. Detailed routing of both ends with no
   router marker.
-- The DRC deck ran on its own draw of the windows. More draws on the same
-  layouts, each with its own output folder (``signoff run ... --only drc
-  --seed N -j 4``), are listed in the README with the number of windows that
-  they reached together.
+- The DRC deck ran on its own draw of the windows; with the draws above,
+  247 windows of ``eqs`` and 237 of ``eqs32`` were never checked.
 - The runs were made in the working repository on copies of the clones'
   builds, not in the clones themselves.

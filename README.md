@@ -63,7 +63,7 @@ release, whose flow reports equal R10's (the same layout), and the bench for fig
 | signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R11 |
 | static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R11 |
 | power | | 138.0 mW at TT on the `workload` test: 34.2 mW of logic, 51.8 mW of the macros' own Liberty power, and the specification's 52.0 mW for the 20 macros, which sign-off adds on top (so the drop analysis carries both macro figures, which errs high) | R11 |
-| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); nine more draws (`--seed 2` in R10, `--seed 3` to `10` in R11) also pass; windows that no draw took are unchecked, and their number was not counted | R11 |
+| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); more draws pass, `--seed 2` in R10, `--seed 3` to `10` in R11 and `--seed 11` to `16` on the same layout at release 1.1; the draws on hand, without `--seed 2`, reached 523 distinct windows of 770, and the other 247 are unchecked | R11; draws in `runs/r16_release_1_1.rst` |
 | LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R11 |
 | scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R11, `make scan-sim-final` |
 | no unknown control output after reset | none | none in the four-state run | R11, `make fourstate` |
@@ -103,9 +103,13 @@ Open:
   kit's, so that a pin on a bar's track meets the deck's 40 nm line-end
   spacing (see the integration notes, section Estimates). The memories' own
   layouts, supplied at assembly, must keep that clearance.
-- DRC is judged on windows: ten draws of 154 of the 770 windows passed
-  (the run's own, and `--seed 2` to `10`, runs R10 and R11). Windows that no
-  draw took were not checked, and how many they are was not counted.
+- DRC is judged on windows. Every draw of 154 of the 770 windows that
+  ended passed (the run's own and `--seed 2` to `16`; `--seed 17` ended in
+  ERROR on a full disk, R17's record), and the draws on hand reach
+  523 distinct windows; the other 247 were not checked. The
+  windows were told apart by the layers, shape counts and extents of each
+  window's clipped GDS in the draws' output folders (the run's own draw and
+  the `--release` run's, with the same seed, gave the same 154).
 - The Liberty models agree with the block's own timing within the 2 ps that
   the integration notes derive, but the largest difference on the released
   layout, 1.14 ps at SS (R11), is more than half of it, so the tolerance no
@@ -169,7 +173,7 @@ own reports of the same layout, which are R12's).
 | no 256x256 macro | none | none in the netlist and the final DEF | R13 |
 | static IR drop | within 2.5% per rail | VDD 0.49% (3.42 mV), VSS 0.57% (4.00 mV); estimates | R13 |
 | power | | 140.9 mW at TT on the `workload` test: 37.3 mW of logic, 51.6 mW of the macros' own Liberty power and the specification's 52.0 mW for the macros, which sign-off adds | R13 |
-| DRC | no class beyond a stock block's | pass (3 of 3 on 166 of 828 windows); nine more draws (`--seed 2` to `10`) pass; windows that no draw took are unchecked | R13 |
+| DRC | no class beyond a stock block's | pass (3 of 3 on 166 of 828 windows); more draws (`--seed 2` to `19`, `21` and `23`) pass and reach 591 distinct windows of 828 together; the other 237 are unchecked | R13; draws in `runs/r16_release_1_1.rst` |
 | LVS | clean | pass (metal and vias traced to every pin; the macros are black boxes) | R13 |
 | scan chains | about 16, one clock each | 16 chains, 1,254 or 1,255 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R13 |
 | no unknown control output after reset | none | none in the four-state run | R13 |
@@ -210,6 +214,9 @@ Open for `eqs32`:
   and assertions of the writer, buffer and queue manager in the simulator's
   four-state runs). The sign-off bench starts from zeros and is not
   affected, and netlists carry no assertions.
+- DRC is judged on windows: the draws that passed (the run's own and
+  `--seed 2` to `19`, `21` and `23`) reach 591 distinct windows of
+  828, and the other 237 were not checked.
 - The hold margin at FF is thin: +8.6 ps at sign-off (the flow's own
   +10.0 ps), against a block's hold that can read a few picoseconds worse
   in the chip's flat timing.
