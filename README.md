@@ -273,8 +273,9 @@ checks of the layout, a scan shift through every chain of the placed netlist,
 the equivalence check of the placed netlist against the RTL, and the sign-off
 command's early check on the placed DEF, and the bench's queue-count check
 (`make bench-level-selftest`); then the self-tests of the own checks. It
-took 21.5 and 25 minutes for both levels on clean clones of commits `f991932`
-and `9749d43`, each with a whole sign-off run beside it on the same machine. Other
+took 21.5, 25 and 23 minutes for both levels on clean clones of commits
+`f991932`, `9749d43` and `353b5cb`, each with a whole sign-off run beside it
+on the same machine. Other
 targets: `make synth`, `make place`, `make equiv`, `make early`, the layout
 stages `make cts`, `make groute`, `make route`, `make eco`, `make final` and
 `make gds`, `make views`,
