@@ -178,3 +178,13 @@ Each run has a record beside this file.
      - 0 router markers; deck passes (166 windows)
      - 18,140
      - r16_release_1_1.rst
+   * - R17
+     - eqs
+     - release 1.1: ``signoff run --release`` on the build of ``67da24b`` (R14's files, byte for byte), SIGNOFF PASS (second run; the first failed its audit on a full disk)
+     - +32.2 (sign-off)
+     - 0
+     - +8.0 (FF, sign-off)
+     - 45 at global route
+     - 0 router markers; deck passes (154 windows)
+     - 15,377
+     - r16_release_1_1.rst

@@ -67,10 +67,29 @@ when the disk filled up, and the four audit checks ended in ERROR:
 
 The disk had been filled by the extra DRC draws run beside it (below): each
 draw keeps about 1.5 GB of window layouts in its output folder, and 30 draws
-of both levels were on the disk. Every other check of that attempt passed
-(28 of the 32 that apply). The draws' window layouts were deleted once the
+of both levels were on the disk. The 24 checks that ended before the
+audit had passed; the attempt's output stops after the four errors. The draws' window layouts were deleted once the
 windows had been counted, and the run was started again at 18:31 UTC on the
-same build.
+same build. The second run ended at 20:21 UTC (6,614 s) with ``release``
+true and the verdict PASS:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 4 s
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 154 of the die's 770 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+           note: survivor 97 (control): rtl/eqs_qmgr.sv:407: ...
+   PASS  clocks       16 of 16 items passed, 6612 s
+   PASS  sdc          21 of 21 items passed, 6614 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eqs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` compared the 17 measured figures with the rows of ``eqs`` in
+``runs/signoff.csv`` (R10's, equal in R11 and R14) and found each equal, so
+the figures of R11 stand for ``eqs`` in release 1.1.
 
 More DRC draws
 --------------

@@ -8,9 +8,11 @@ ETS groups and deficit-weighted round robin under a token-bucket shaper per
 queue, with per-VL credits and per-priority pause. A 576-bit pass-through bus
 of the neighbour port crosses it from south to north. The block is built flat
 on ASAP7 at 900 MHz (top `eqs_top`) as two levels from the same RTL: `eqs`,
-with `NUM_QUEUES` = 24 (release 1.0), and the derivative `eqs32`, with
-`NUM_QUEUES` = 32, on its own outline. Each level's design description
-(`design.json`, `designs/eqs32.json`) selects the queue count.
+with `NUM_QUEUES` = 24, and the derivative `eqs32`, with `NUM_QUEUES` = 32,
+on its own outline. Each level's design description (`design.json`,
+`designs/eqs32.json`) selects the queue count. Release 1.1 (commit
+`67da24b`) holds both levels; release 1.0 (commit `0e54d53`) held `eqs`
+alone, which 1.1 keeps byte for byte.
 
 ![Released layout (run R10, rebuilt bit for bit by release run R11)](runs/r10_final_small.png)
 
@@ -21,6 +23,32 @@ groups, the four link macros in the centre of the hub, and the pass-through
 corridor between the slice pairs, with the signal wiring on M2 to M7.
 
 ## Status
+
+### Release 1.1
+
+**Release 1.1** is commit `67da24b`, with both levels (record
+`runs/r16_release_1_1.rst`). For each level, `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of that commit rebuilt the level
+from the RTL to GDS and its hand-off views, passed the eight own steps and
+ended its whole `signoff run` with **SIGNOFF PASS** (28 checks passed; run
+R13 for `eqs32`, R14 for `eqs`), and `signoff run --release` on that build
+ended with **SIGNOFF PASS** under the release bars (30 checks passed, `lock`
+and `record` among them; R16 for `eqs32`, R17 for `eqs`). The `record`
+check of each found every measured figure equal to the level's rows in
+`runs/signoff.csv`. The `--release` runs were made in the working
+repository, where `lock` finds the locked limits, on the clones' builds
+(byte for byte). `eqs` is release 1.0 unchanged: its synthesized netlist,
+final DEF, final netlist, GDS and views are 1.0's byte for byte (R14).
+
+| level | queues | die | sign-off runs | views committed | views built by `make views` |
+|---|---|---|---|---|---|
+| `eqs` | 24 | 345.006 x 216.000 um | R14, R17 (figures of R11) | `views/`, `doc/pin_order.rst` | `build/views/` |
+| `eqs32` | 32 | 357.318 x 222.480 um | R13, R16 | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
+
+What stays open at the release is listed under each level below. Two rows of
+the project's own stand in `signoff/pending`, the global route overflow of
+each level, which the sign-off command does not judge; detailed routing of
+both ends with no router marker.
 
 ### Level eqs
 
@@ -40,7 +68,10 @@ item stays open in `signoff/pending` (global route overflow, below), which
 the sign-off command does not judge.
 
 The figures below name their run: R11 for sign-off and the own steps of the
-release, whose flow reports equal R10's (the same layout), and the bench for figures from the bench at the latest commit.
+release, whose flow reports equal R10's (the same layout), and the bench for
+figures from the bench at the latest commit. Release 1.1's runs of `eqs`
+(R14 and R17) rebuilt the same layout and measured the same figures, so they
+stand for release 1.1 as well.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -76,8 +107,8 @@ size, the testbench and reference model with coverage and mutants,
 constraints for both modes, the floorplan, power grid, scan insertion,
 placement, clock tree, global and detailed routing, the routed ECO stage, fill
 and GDS, the hand-off views and pin order with their checks, the project's own
-checks, CI through placement for both levels, release 1.0, and the level
-`eqs32` to SIGNOFF PASS (R13, below). The release run R11 passes
+checks, CI through placement for both levels, release 1.0, and release
+1.1 with the level `eqs32` (R13 and R16, below). The release run R11 passes
 `rebuilt`,
 `size`, `design`, `placement`, `structure`, `grid`, `crossings`, `equiv`,
 `lvs`, `bench`, `rtl`, `coverage`, `macros`, `parasitics`, `electrical`,
@@ -145,9 +176,9 @@ not apply. Run R14 (record `runs/r14_eqs_signoff.rst`) did the same for
 with the figures of R11. The `--release` run of `eqs32` on that build, R16
 (record `runs/r16_release_1_1.rst`), ended with **SIGNOFF PASS** under the
 release bars (30 checks passed, `lock` and `record` among them, its figures
-equal to R13's). The first `--release` run of `eqs`, R17, failed in its
-audit when the disk filled up (the record says why); it was started again
-and had not ended at this commit, so release 1.1 is not stated yet.
+equal to R13's). The `--release` run of `eqs`, R17, first failed in its
+audit when the disk filled up (the record says why), and ended the same way
+when run again, so both levels are release 1.1 (above).
 
 The figures below are from R13 at commit `67da24b` (sign-off, and the flow's
 own reports of the same layout, which are R12's).
