@@ -258,6 +258,9 @@ At power-up both resets fall together, and ``rst_n`` stays low until the APB
 side has taken its reset, that is at least 4 ``pclk`` cycles after
 ``presetn`` falls. Either reset may then be applied alone. The block takes
 transfers again at most four edges of its clock after the reset input rises.
+A cell offered at the fourth ``clk`` edge after ``rst_n`` rises is taken, and
+an APB transfer whose setup phase is sampled at the fourth ``pclk`` edge after
+``presetn`` rises completes normally.
 The pass-through registers have no reset and keep passing data through either
 reset.
 

@@ -232,8 +232,12 @@ follow each other. ``in_sb`` is read as follows. Fields other than ``sop`` and
 The packet's class is ``DSCP_CLASS[dscp]`` when ``use_dscp`` is 1, else
 ``PCP_CLASS[pcp]``. The class is the queue: class ``c`` is stored in queue
 ``c``. The packet's VL is ``SL_VL[sl]``, and it is stored with the packet, so
-two packets of one queue can go to different VLs. The tables are read when the
-sop cell is taken.
+two packets of one queue can go to different VLs. The tables and ``QCFG.EN``
+are read, and the cell limit is checked, each in some cycle between the take of
+the sop cell and its write into the buffer. That cycle is at most 3 cycles
+after the take unless the writer pads a packet or waits for a free cell or for
+the link write buffer. A table, ``QCFG.EN`` or ``PRIO_LIMIT`` written in that
+window may or may not apply to the packet.
 
 A packet needs ``ceil(length / 64)`` cells. The length is authoritative:
 
@@ -243,34 +247,39 @@ A packet needs ``ceil(length / 64)`` cells. The length is authoritative:
 - A sop cell that arrives before the previous packet's length is complete also
   ends it early, with the same padding, and then starts its own packet.
 - Cells after the length is complete, up to and including the next cell with
-  ``eop``, are taken and dropped. The last stored cell carries ``eop``.
+  ``eop``, are taken and dropped. A sop cell among them starts its own packet.
+  The last stored cell carries ``eop``.
 - A cell that is neither sop nor inside a packet is taken and dropped.
 
 Each such repair adds one to ``MISMATCH_COUNT``.
 
 A packet is discarded whole, its cells taken and dropped, when its length is 0
-or over 9,216, when its queue is disabled (``QCFG.EN`` is 0) when the sop cell
-is taken, or when its priority would exceed its cell limit (below). Each
+or over 9,216, when its queue is disabled (``QCFG.EN`` is 0 in the cycle in
+which it is read for the packet), or when its priority would exceed its cell
+limit (below). A discarded packet ends at its eop cell or at the next sop cell,
+and its length mismatches are not counted in ``MISMATCH_COUNT``. Each
 discarded packet adds one to ``DROP_COUNT``.
 
 ``in_ready`` is low while the core is in reset, while the writer pads a packet,
-when no cell can be allocated in the next cycle, and when the link write buffer
-is near full. It is a register output, except that the core reset forces it low
-with no register in between, so no cell is taken in the first cycle of a reset.
+when three cells already wait in the writer for a free cell, and when the link
+write buffer is near full. It is a register output, except that the core reset
+forces it low with no register in between, so no cell is taken in the first
+cycle of a reset.
 
 Priorities and cell limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each queue has a priority ``QCFG.PRIO`` (0 to 7). The priority selects the
 queue's bit of ``fc_pause`` and its cell limit. The cells held by the queues of
-priority ``p`` (stored or being written) are its occupancy. A packet is
-discarded when, as its sop cell is taken, occupancy plus its cell count would
-exceed ``PRIO_LIMIT[p]``. ``in_stop[p]`` is 1 while occupancy plus 144 exceeds
-``PRIO_LIMIT[p]``, so a source that honours it never has a packet discarded for
-that reason. With limits that add up to at most 1,024, one priority can never
-take another's room. A change of a queue's ``PRIO`` while the queue holds cells
-leaves the occupancy of both priorities inexact until it drains. Occupancy
-counters never go below 0 or above 1,024.
+priority ``p`` (stored or being written) are its occupancy. A cell leaves the
+occupancy in the cycle after it leaves on ``eg_*``. A packet is discarded when,
+in the cycle in which its cell limit is checked (see Ingress), occupancy plus
+its cell count would exceed ``PRIO_LIMIT[p]``. ``in_stop[p]`` is 1 while
+occupancy plus 144 exceeds ``PRIO_LIMIT[p]``, so a source that honours it never
+has a packet discarded for that reason. With limits that add up to at most
+1,024, one priority can never take another's room. A change of a queue's
+``PRIO`` while the queue holds cells leaves the occupancy of both priorities
+inexact until it drains. Occupancy counters never go below 0 or above 1,024.
 
 Egress
 ------
@@ -317,7 +326,8 @@ charged in its grant cycle, so no cell leaves without credit. A return of
 ``fc_credit_blocks`` on ``fc_credit_vl`` in a cycle with ``fc_credit_valid``
 and ``eg_credit_ready`` is added to the counter two or three cycles later. A
 return that would carry a counter past 8,191 saturates it and sets
-``STATUS.CREDIT_OVERFLOW``.
+``STATUS.CREDIT_OVERFLOW``. Where a charge and a return reach a counter in one
+cycle, the charge is applied first, then the return, which saturates at 8,191.
 
 ``eg_credit_ready`` is low while the core is in reset and returns are ignored
 then. When it rises, the link layer must advertise all its free blocks by
@@ -365,9 +375,14 @@ follows.
    then its ETS group (0 to 7). Groups share by DWRR on ``GROUP_QUANTUM``, and
    queues within a group by DWRR on their ``QUANTUM``, as given below.
 
+After reset, round robin starts at queue 0 and group 0.
+
 A granted packet runs to its end: its cells leave in the following cycles with
 no other grant in between. Enable, pause, shaper and credits are judged only at
 the grant, so a change of any of them takes effect at the next packet boundary.
+While a queue's packet is being sent, its next packet is not at its head. For a
+packet of ``n`` cells granted in cycle ``g``, the next packet reaches the head
+in cycle ``g + n``.
 
 DWRR
 ~~~~
@@ -399,10 +414,13 @@ Shapers
 Each queue has a token count ``T`` in bytes with 8 fraction bits, ``BURST`` at
 reset and while ``QCFG.SHAPE_EN`` is 0. Each cycle ``RATE / 256`` bytes are
 added, up to ``BURST``. The granted packet's length is subtracted in its grant
-cycle, so ``T`` can fall to one largest packet below zero. The queue conforms
-while ``T`` is not negative, and the grant is seen by the next cycle's
-eligibility. The long-run rate is ``RATE / 256`` bytes per cycle, so a queue
-at 10% of 460.8 Gb/s has ``RATE`` 1,638.
+cycle, so ``T`` can fall to one largest packet below zero. In a grant cycle the
+addition, capped at ``BURST``, comes before the charge. A count above
+``BURST`` is cut to ``BURST`` in the next cycle. The queue conforms while ``T``
+is not negative, and the grant is seen by the next cycle's eligibility. The
+long-run rate of a backlogged queue is ``RATE / 256`` bytes per cycle when
+``BURST`` is at least twice ``RATE / 256``, so a queue at 10% of 460.8 Gb/s
+has ``RATE`` 1,638.
 
 VL claims
 ~~~~~~~~~
@@ -412,11 +430,12 @@ the end of each cycle, for each VL without a claim, the highest-ranked
 credit-blocked queue whose head packet is on that VL takes the claim. Strict
 queues rank above ETS queues, a higher level above a lower one, and a lower
 queue id above a higher one at equal level. While queue ``c`` holds the claim
-of VL ``v``, every other queue whose head packet is on ``v`` is ineligible. The
-claim is released at the end of the cycle in which ``c`` is granted, or in
-which ``c`` is neither eligible nor credit-blocked (it was disabled, paused or
-ran out of tokens). Returned credits therefore go to the claimant, and a large
-packet cannot starve behind small ones on its VL.
+of VL ``v``, every other queue whose head packet is on ``v`` is ineligible. A
+claim taken at the end of cycle ``t`` makes the others ineligible from cycle
+``t + 2``. The claim is released at the end of the cycle in which ``c`` is
+granted, or in which ``c`` is neither eligible nor credit-blocked (it was
+disabled, paused or ran out of tokens). Returned credits therefore go to the
+claimant, and a large packet cannot starve behind small ones on its VL.
 
 Ordering where requests meet
 ----------------------------
@@ -446,7 +465,10 @@ Ordering where requests meet
      - repaired as given under Ingress
 
 A complete packet becomes eligible at most 8 cycles after its last cell is
-taken at ``in_*``, if nothing else holds it back.
+taken at ``in_*``, if nothing else holds it back. Each cycle in which the
+writer pads an earlier packet or waits for a free cell or for the link write
+buffer adds one. ``DROP_COUNT`` and ``MISMATCH_COUNT`` count an event within
+the same bound after the cell that decides it.
 
 Clocks and resets
 -----------------
@@ -487,17 +509,22 @@ traffic running. An APB write cut off by ``presetn`` may or may not take effect.
 Outputs take their reset values by the third edge of their clock after the
 reset input falls (two synchronizer stages and the output register), except
 ``in_ready``, which the synchronized reset forces low directly. The block takes
-transfers again at most four edges after the reset input rises. The pass-through stages have no reset.
+transfers again at most four edges after the reset input rises. A cell offered
+at the fourth ``clk`` edge after ``rst_n`` rises is taken, and an APB transfer
+whose setup phase is sampled at the fourth ``pclk`` edge after ``presetn``
+rises completes normally. The pass-through stages have no reset.
 
 Register map
 ------------
 
-Registers are 32 bits wide, at word addresses. Every register is in the core
-domain. An access completes within 8 ``pclk`` cycles of its setup phase while
-the core runs. ``apb_pslverr`` is 1, and a write has no effect, for an address
+Registers are 32 bits wide, at word addresses. An address that is not a
+multiple of 4 has no register. Every register is in the core domain. An
+access completes within 8 ``pclk`` cycles of its setup phase while the core
+runs. ``apb_pslverr`` is 1, and a write has no effect, for an address
 with no register, a write to a read-only register, a write whose
 ``apb_pstrb`` is not ``4'b1111``, and a value out of range (shown below). A
-read of an address with no register returns 0. Unused bits read 0.
+read of an address with no register returns 0. Bits outside a register's
+fields read 0 and are ignored on write.
 
 Global registers:
 
@@ -610,7 +637,7 @@ Per-queue registers, at ``0x400 + 0x20 q`` for q below ``NUM_QUEUES``:
      - ``TOKENS``
      - RO
      - 9216
-     - signed token count in whole bytes, sign extended
+     - signed token count in whole bytes, rounded down, sign extended
    * - 0x1C
      - ``DEFICIT``
      - RO
