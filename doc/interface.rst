@@ -502,9 +502,10 @@ low until the APB side has taken its reset. Until then the APB side's
 request level is unknown, and a core that left reset earlier could perform an
 access that no master made.
 
-Each reset works alone. A core reset alone leaves the APB slave running: an
-APB transfer that meets it waits, with ``apb_pready`` low, and is performed
-after the core reset ends, on the reset values. An APB reset alone leaves
+Each reset works alone. A core reset alone leaves the APB slave running. An
+APB transfer that the core performed before the core reset completes with that
+result, and any other waits, with ``apb_pready`` low, and is performed after
+the core reset ends, on the reset values. An APB reset alone leaves
 traffic running. An APB write cut off by ``presetn`` may or may not take effect.
 Outputs take their reset values by the third edge of their clock after the
 reset input falls (two synchronizer stages and the output register), except

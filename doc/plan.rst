@@ -258,9 +258,13 @@ Clocks, resets and modes
 - APB transfers cross by a four-phase request and acknowledge handshake. The
   APB side holds address, data and direction while the request is high, and
   the core side holds read data and error while the acknowledge is high. Both
-  levels cross through ``eqs_sync``. A reset on either side only drops that
-  side's level, so the other side finishes its phase and the handshake
-  recovers without a shared reset.
+  levels cross through ``eqs_sync``. An APB reset drops the request, so the
+  core side finishes its phase. A core reset leaves the acknowledge and the
+  read word alone, because the APB side may already have synchronized the
+  acknowledge and be about to sample the word; only the falling request drops
+  it. A transfer that the core performed before a core reset therefore
+  completes with its result, and the handshake recovers without a shared
+  reset.
 - ``rst_n`` and ``presetn`` are synchronized in their own domains by
   ``eqs_reset_sync`` and used as synchronous resets, because no ASAP7 scan
   flip-flop has an asynchronous reset.

@@ -145,13 +145,19 @@ module eqs_regs #(
       decode_valid  <= 1'b0;
       access_valid  <= 1'b0;
       collect_valid <= 1'b0;
-      ack           <= 1'b0;
     end else begin
       decode_valid  <= start;
       access_valid  <= decode_valid;
       collect_valid <= access_valid;
-      ack           <= req_seen & (ack | collect_valid);
     end
+  end
+
+  // The core reset leaves the acknowledge alone. The APB side may already
+  // have synchronized it and be about to sample the read word, so only the
+  // falling request drops it. At power-up the request is low before rst_n
+  // rises, which clears it.
+  always_ff @(posedge clk) begin
+    ack <= req_seen & (ack | collect_valid);
   end
 
   // The APB side holds these while its request is high, and the synchronized

@@ -58,7 +58,7 @@ reason = "APB request level, held until the acknowledge is seen, synchronized in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.ack"]
-reason = "core acknowledge level, held until the request falls, synchronized into the pclk domain"
+reason = "core acknowledge level, held until the request falls and kept through a core reset, synchronized into the pclk domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -68,7 +68,7 @@ reason = "held while the request level is high; read only after the synchronized
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_err"]
-reason = "held while the acknowledge level is high; read only after the synchronized acknowledge is seen"
+reason = "held while the acknowledge level is high, which a core reset does not end (only the falling request drops it); read only after the synchronized acknowledge is seen"
 
 [[allow]]
 what = "unread_input"

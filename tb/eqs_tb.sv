@@ -181,13 +181,15 @@ module eqs_tb;
     end
   end
 
+  localparam real PCLK_PERIOD_NS = 10.0;
+
   initial begin
     pclk = 0;
     #2.345;
     forever begin
-      #5.0;
+      #(PCLK_PERIOD_NS / 2);
       pclk = 1;
-      #5.0;
+      #(PCLK_PERIOD_NS / 2);
       pclk = 0;
     end
   end
@@ -208,6 +210,10 @@ module eqs_tb;
   bit rst_low_seen;
   longint rst_fall;               // first falling edge that saw rst_n low
   longint rst_rise;               // first falling edge that saw it high again
+  realtime clk_rise_ns;           // last rising edge of clk
+  realtime rst_change_ns;         // last change of rst_n
+  bit rst_fall_late;              // rst_n fell at or after the rising edge before rst_fall
+  bit rst_rise_late;
   bit core_resetting;             // outputs must hold their reset values
   bit strict_ready_check;
 
@@ -218,8 +224,13 @@ module eqs_tb;
     int           queue;
   } source_cell_t;
   source_cell_t source[$];
+  localparam int SOURCE_GAP = -2; // queue of a source entry that stands for one idle cycle
   bit src_presenting;
   int src_offer_pct;              // chance of offering a cell in an idle cycle
+  bit src_honor_stop;             // a sop waits while in_stop of its priority is 1
+  int watch_uid;                  // packet whose sop take cycle is recorded
+  longint watch_take;             // falling edge before the take, or -1
+  logic [7:0] stop_hist[64];
   longint in_takes;
   longint in_ready_low_cycles;
 
@@ -259,6 +270,9 @@ module eqs_tb;
   longint out_packets;
   int g2b_max;
   longint first_sop_cycle;
+  bit grant_trace_on;
+  int grant_trace_queue[$];
+  longint grant_trace_cycle[$];
 
   // checks switched on by tests
   bit sched_exact;
@@ -336,6 +350,9 @@ module eqs_tb;
   bit apb_busy;
   bit apb_busy_write;
   logic [11:0] apb_busy_addr;
+  realtime pclk_rise_ns;          // last rising edge of pclk
+  realtime apb_setup_ns;          // setup phase of the last transfer
+  realtime apb_done_ns;           // pclk edge that completed it
 
   // HELPERS
 
@@ -437,6 +454,15 @@ module eqs_tb;
     entry.sb[29] = 1;
     entry.queue = -1;
     source.push_back(entry);
+  endfunction
+
+  function automatic void push_gap(int cycles);
+    source_cell_t entry;
+    entry.data = '0;
+    entry.sb = '0;
+    entry.queue = SOURCE_GAP;
+    repeat (cycles)
+      source.push_back(entry);
   endfunction
 
   function automatic int random_length(int lo, int hi);
@@ -610,6 +636,10 @@ module eqs_tb;
     if (ambiguous)
       packet = null;
     grant_count[queue]++;
+    if (grant_trace_on) begin
+      grant_trace_queue.push_back(queue);
+      grant_trace_cycle.push_back(cycle);
+    end
 
     // packet lock
     if (last_grant_cycle >= 0 && cycle - last_grant_cycle < last_grant_cells)
@@ -819,11 +849,17 @@ module eqs_tb;
     if (gen_on && source.size() < 2)
       generate_packet();
     offer = 0;
-    if (source.size() > 0) begin
+    if (source.size() > 0 && source[0].queue == SOURCE_GAP) begin
+      void'(source.pop_front());
+    end else if (source.size() > 0) begin
       if (src_presenting)
         offer = 1;
       else
         offer = $urandom_range(99, 0) < src_offer_pct;
+      if (src_honor_stop && source[0].sb[28] && in_stop[model.q_prio[model.class_of(source[0].sb)]] === 1'b1) begin
+        offer = 0;
+        src_presenting = 0;
+      end
     end
     if (offer) begin
       in_valid = 1;
@@ -835,6 +871,8 @@ module eqs_tb;
         queue = source[0].sb[28] ? model.class_of(source[0].sb) : 0;
         if (!core_resetting)
           model.ingress_take(source[0].data, source[0].sb, cycle + 1, !qcfg_busy(queue));
+        if (source[0].sb[28] && source[0].data[31:0] == watch_uid)
+          watch_take = cycle;
         void'(source.pop_front());
         src_presenting = 0;
         in_takes++;
@@ -902,27 +940,42 @@ module eqs_tb;
       acc_hist[v][(cycle + 1) % 8] = dut_acc[v];
   endfunction
 
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  // The simulator does not wake a process on rst_n written from a class
+  // task, so every write goes through here.
+  function automatic void drive_rst_n(logic value);
+    rst_n = value;
+    rst_change_ns = $realtime;
+  endfunction
+
   always @(negedge clk) begin
     cycle++;
 
     // core reset windows
+    // A change of rst_n at or after the rising edge of this cycle meets its
+    // first edge one cycle later, so its windows start one cycle later.
     if (rst_n !== 1'b1) begin
       if (!rst_low_seen) begin
         rst_low_seen = 1;
         rst_fall = cycle;
+        rst_fall_late = rst_change_ns >= clk_rise_ns;
         core_resets++;
       end
     end else if (rst_low_seen) begin
       rst_low_seen = 0;
       rst_rise = cycle;
+      rst_rise_late = rst_change_ns >= clk_rise_ns;
     end
-    core_resetting = rst_low_seen ? cycle >= rst_fall + 2 : cycle == rst_rise;
+    core_resetting = rst_low_seen ? cycle >= rst_fall + 2 + rst_fall_late : cycle == rst_rise;
+    stop_hist[cycle % 64] = in_stop;
 
     if (started && core_resetting)
       check_reset_outputs();
     if (started && !core_resetting)
       check_known_outputs();
-    if (started && strict_ready_check && rst_rise > 0 && cycle == rst_rise + 2 && !rst_low_seen && in_ready !== 1'b1)
+    if (started && strict_ready_check && rst_rise > 0 && cycle == rst_rise + 2 + rst_rise_late && !rst_low_seen && in_ready !== 1'b1)
       fail("in_ready not 1 by the fourth edge after rst_n rises");
 
     // link layer sees every cell that appears
@@ -976,6 +1029,9 @@ module eqs_tb;
   longint prst_rise;
   bit apb_resetting;
 
+  always @(posedge pclk)
+    pclk_rise_ns = $realtime;
+
   always @(negedge pclk) begin
     pcycle++;
     if (presetn !== 1'b1) begin
@@ -1015,6 +1071,7 @@ module eqs_tb;
     apb_busy = 1;
     apb_busy_write = write;
     apb_busy_addr = addr;
+    apb_setup_ns = $realtime;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -1051,6 +1108,7 @@ module eqs_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    apb_done_ns = pclk_rise_ns;
     @(posedge pclk);
     #1;
     apb_psel = 0;
@@ -1175,10 +1233,10 @@ module eqs_tb;
     task core_reset(int length);
       @(negedge clk);
       #0.1;
-      rst_n = 0;
+      drive_rst_n(0);
       repeat (length) @(negedge clk);
       #0.1;
-      rst_n = 1;
+      drive_rst_n(1);
       @(negedge clk);
       @(negedge clk);
     endtask
@@ -1335,14 +1393,14 @@ module eqs_tb;
     // Bring the block up from both resets and learn NUM_QUEUES from ID.
     task bring_up();
       logic [31:0] id;
-      rst_n = 0;
+      drive_rst_n(0);
       presetn = 0;
       repeat (12) @(negedge pclk);
       #0.1;
       presetn = 1;
       @(negedge clk);
       #0.1;
-      rst_n = 1;
+      drive_rst_n(1);
       repeat (4) @(negedge pclk);
       started = 1;
       apb_check_model = 0;
@@ -1645,6 +1703,72 @@ module eqs_tb;
       wait_drained(20000);
       check_queue_registers();
       check_status_registers();
+
+      test_next_vl();
+    endtask
+
+    // Releases packets loaded behind pause and checks that the first
+    // `count` grants to `queue` fall in consecutive cycles.
+    task release_consecutive(string what, int queue, int count, bit exact);
+      int seen;
+      int others;
+      longint first;
+      longint last;
+      grant_trace_queue.delete();
+      grant_trace_cycle.delete();
+      grant_trace_on = 1;
+      if (exact) begin
+        release_exact(what, 2000);
+      end else begin
+        pause_drive = 8'h00;
+        wait_drained(2000);
+      end
+      grant_trace_on = 0;
+      seen = 0;
+      others = 0;
+      first = -1;
+      last = -1;
+      foreach (grant_trace_queue[i]) begin
+        if (seen < count && grant_trace_queue[i] == queue) begin
+          if (seen == 0)
+            first = grant_trace_cycle[i];
+          last = grant_trace_cycle[i];
+          seen++;
+        end else if (seen > 0 && seen < count) begin
+          others++;
+        end
+      end
+      if (seen < count || last - first != count - 1)
+        fail($sformatf("%s: queue %0d's %0d one-cell packets granted over %0d cycles with %0d other grants between, expected %0d consecutive cycles",
+                       what, queue, seen, last - first + 1, others, count));
+    endtask
+
+    // A queue's next packet on another VL is eligible in the cycle after
+    // its grant, with fewer than 288 credits on that VL.
+    task test_next_vl();
+      fresh_core(100000, 1);
+      src_offer_pct = 100;
+      set_qcfg(3, 1, 1, 7, 3, 0);
+      set_qcfg(4, 1, 1, 0, 4, 0);
+      manual_returns.push_back('{7, 200});
+      manual_returns.push_back('{13, 200});
+      for (int k = 0; k < 8; k++)
+        manual_returns.push_back('{2, 255});
+      wait_link_quiet();
+      for (int k = 0; k < 8; k++)
+        void'(push_packet(3, $urandom_range(64, 1), k % 2 ? 13 : 7));
+      for (int k = 0; k < 4; k++)
+        void'(push_packet(4, 640 - $urandom_range(63, 0), 2));
+      preload();
+      release_consecutive("next packet on another VL, strict level 7 over level 0", 3, 8, 1);
+
+      // a lone queue alternating between two VLs
+      for (int k = 0; k < 16; k++)
+        void'(push_packet(3, $urandom_range(64, 1), k % 2 ? 7 : 13));
+      preload();
+      release_consecutive("next packet on another VL, lone queue", 3, 16, 0);
+      check_status_registers();
+      check_credit_registers();
     endtask
 
     // DR-1: one queue sends every length from 2 to 144 cells among backlogged
@@ -1950,7 +2074,64 @@ module eqs_tb;
       check_status_registers();
       check_credit_registers();
 
+      for (int variant = 0; variant < 3; variant++)
+        test_claim_per_vl(variant);
       test_vl_credit();
+    endtask
+
+    // Each VL without a claim takes its own claimant. A queue holds VL 1's
+    // claim for good, and queue 21 then waits for 8 blocks on VL 0 while
+    // queue 22 receives a one-cell packet and VL 0 one block, ten times.
+    // Queue 21 must claim VL 0 and leave after the eighth block. The owner
+    // of VL 1 is queue 0, ranked above queue 21 (variant 0), queue 23,
+    // ranked below it (variant 1), or queue 0 made credit-blocked in the
+    // same cycle as queue 21 by the end of a pause (variant 2).
+    task test_claim_per_vl(int variant);
+      int owner;
+      longint grants_21;
+      longint grants_22;
+      string what;
+      owner = variant == 1 ? 23 : 0;
+      what = $sformatf("VL claims, owner of VL 1 queue %0d", owner);
+      if (variant == 2)
+        what = {what, ", both blocked in one cycle"};
+      fresh_core(100000, 1);
+      src_offer_pct = 100;
+      if (variant == 2)
+        pause_drive = 8'hff;
+      void'(push_packet(owner, 5 * 64, 1));
+      wait_source_empty(1000);
+      wait_cycles(20);
+      void'(push_packet(21, 8 * 64 - $urandom_range(63, 0), 0));
+      wait_source_empty(1000);
+      wait_cycles(20);
+      pause_drive = 8'h00;
+      wait_cycles(20);
+      grants_21 = grant_count[21];
+      grants_22 = grant_count[22];
+      claim_check = 1;
+      claim_vl = 0;
+      claim_queue = 21;
+      for (int k = 1; k <= 10; k++) begin
+        void'(push_packet(22, $urandom_range(64, 1), 0));
+        wait_source_empty(100);
+        manual_returns.push_back('{0, 1});
+        wait_cycles(40);
+        if (k == 7 && grant_count[21] != grants_21)
+          fail($sformatf("%s: queue 21 granted its 8-cell packet after 7 blocks on VL 0", what));
+        if (k == 8 && grant_count[21] == grants_21)
+          fail($sformatf("%s: queue 21 not granted its 8-cell packet after 8 blocks on VL 0 (queue 22 sent %0d one-cell packets on VL 0)",
+                         what, grant_count[22] - grants_22));
+      end
+      if (grant_count[22] - grants_22 != 2)
+        fail($sformatf("%s: queue 22 sent %0d of its one-cell packets on the 10 blocks of VL 0, expected 2 after queue 21's packet",
+                       what, grant_count[22] - grants_22));
+      claim_check = 0;
+      for (int k = 0; k < 16; k++)
+        manual_returns.push_back('{0, 1});
+      manual_returns.push_back('{1, 5});
+      wait_drained(2000);
+      check_status_registers();
     endtask
 
     // Buffer full, link write buffer pressure, DR-15 and DR-6.
@@ -2225,6 +2406,123 @@ module eqs_tb;
       end
       dr6_queue = -1;
       check_status_registers();
+
+      test_prio_move();
+      test_stop_timing();
+    endtask
+
+    // Checks in_stop[p] against PRIO_LIMIT[p] on both sides of the expected
+    // occupancy, which pins the count exactly.
+    task expect_occupancy(int prio, int cells, string what);
+      for (int limit = cells + MAX_CELLS - 1; limit <= cells + MAX_CELLS; limit++) begin
+        apb_write(limit_addr(prio), limit);
+        wait_cycles(4);
+        if (in_stop[prio] !== (cells + MAX_CELLS > limit))
+          fail($sformatf("%s: in_stop[%0d] %b with PRIO_LIMIT[%0d] %0d, expected %b for %0d cells held by priority %0d",
+                         what, prio, in_stop[prio], prio, limit, cells + MAX_CELLS > limit, cells, prio));
+      end
+    endtask
+
+    // Occupancy after a PRIO change. Queue 10 moves from priority 2 to 6
+    // with 44 cells, and queue 14 holds 100 cells of priority 6 behind its
+    // disable. Once queue 10 has drained, both occupancies are exact again.
+    task test_prio_move();
+      logic [31:0] drops;
+      logic [31:0] cells;
+      int stored;
+      fresh_core(2048);
+      src_offer_pct = 100;
+      pause_drive = 8'hff;
+      void'(push_packet(14, 50 * 64));
+      void'(push_packet(14, 50 * 64 - 17));
+      for (int k = 0; k < 4; k++)
+        void'(push_packet(10, 11 * 64 - $urandom_range(63, 0)));
+      wait_source_empty(1000);
+      wait_cycles(16);
+      set_qcfg(14, 0, 0, 0, 6, 0);
+      apb_write(queue_addr(10, QCFG), 32'h0c1);
+      pause_drive = 8'h00;
+      wait_drained(2000, 0);
+      apb_expect(REG_FREE, BUFFER_CELLS - 100, "FREE_CELLS after queue 10 drained under its new priority");
+      apb_expect(queue_addr(10, CELLS), 0, "CELLS[10] after it drained");
+      expect_occupancy(2, 0, "priority 2 after queue 10 moved to priority 6 with 44 cells and drained");
+      expect_occupancy(6, 100, "priority 6 after queue 10 moved in with 44 cells and drained");
+
+      // a full-size packet at the limit of 144 is stored
+      apb_write(limit_addr(2), MAX_CELLS);
+      apb_write(limit_addr(6), BUFFER_CELLS);
+      pause_drive = 8'h04;
+      void'(push_packet(2, MAX_LENGTH));
+      wait_source_empty(1000);
+      wait_cycles(16);
+      apb_read(REG_DROP, drops);
+      apb_read(queue_addr(2, CELLS), cells);
+      stored = model.store[2].size();
+      if (drops != 0 || cells != MAX_CELLS) begin
+        fail($sformatf("PRIO change: a 144-cell packet to queue 2 with priority 2 empty and PRIO_LIMIT[2] 144 gives DROP_COUNT %0d and CELLS[2] %0d, expected 0 and 144",
+                       drops, cells));
+        if (drops == 1 && cells == 0 && stored == 1) begin
+          model.packet_gone(model.store[2][0], 1);
+          model.drop_count++;
+          void'(model.store[2].pop_front());
+        end
+      end
+      pause_drive = 8'h00;
+      wait_drained(2000, 0);
+      set_qcfg(14, 1, 0, 0, 6, 0);
+      wait_drained(2000);
+      check_status_registers();
+    endtask
+
+    // in_stop counts a sop from the cycle after it is taken. Priority 3
+    // holds 250 - 144 cells, and a one-cell sop for it is taken in cycle t.
+    // A source that honours in_stop then offers a 144-cell packet for
+    // priority 3 in t+1, t+2 or t+3, which must wait.
+    task test_stop_timing();
+      logic [31:0] drops_before;
+      logic [31:0] drops;
+      fresh_core(2048);
+      src_offer_pct = 100;
+      apb_write(limit_addr(3), 250);
+      for (int spacing = 1; spacing <= 3; spacing++) begin
+        int first;
+        pause_drive = 8'hff;
+        void'(push_packet(3, 64 * 64));
+        void'(push_packet(3, 42 * 64 - $urandom_range(63, 0)));
+        wait_source_empty(1000);
+        wait_cycles(16);
+        if (in_stop[3] !== 1'b0)
+          fail($sformatf("in_stop[3] %b with 106 cells held of PRIO_LIMIT[3] 250", in_stop[3]));
+        apb_read(REG_DROP, drops_before);
+        src_honor_stop = 1;
+        watch_take = -1;
+        watch_uid = push_packet(11, $urandom_range(64, 1));
+        push_gap(spacing - 1);
+        void'(push_packet(3, MAX_LENGTH));
+        for (int k = 0; k < 40 && (watch_take < 0 || cycle < watch_take + 4); k++)
+          wait_cycles(1);
+        if (watch_take < 0) begin
+          fail("in_stop timing: the one-cell sop for priority 3 was not taken");
+        end else begin
+          first = 0;
+          for (int k = 3; k >= 1; k--)
+            if (stop_hist[(watch_take + k) % 64][3] !== 1'b1)
+              first = k;
+          if (first > 0)
+            fail($sformatf("in_stop[3] 0 in cycle t+%0d after a sop took priority 3 to 107 of PRIO_LIMIT[3] 250 in cycle t (history t+1..t+3: %b%b%b)",
+                           first, stop_hist[(watch_take + 1) % 64][3], stop_hist[(watch_take + 2) % 64][3], stop_hist[(watch_take + 3) % 64][3]));
+        end
+        wait_cycles(MAX_CELLS);
+        apb_read(REG_DROP, drops);
+        if (drops != drops_before)
+          fail($sformatf("in_stop timing: a 144-cell packet offered in cycle t+%0d by a source that honours in_stop was discarded (DROP_COUNT %0d, was %0d)",
+                         spacing, drops, drops_before));
+        pause_drive = 8'h00;
+        wait_drained(20000);
+        src_honor_stop = 0;
+        watch_uid = -1;
+        check_status_registers();
+      end
     endtask
 
     // Register map, ingress repair, configuration during traffic and DR-4 disable.
@@ -2719,6 +3017,8 @@ module eqs_tb;
         apb_resync(pcp_addr(2), value);
       end
 
+      test_read_across_reset();
+
       // an APB transfer in the first cycle after the core reset ends
       fork
         core_reset(8);
@@ -2740,6 +3040,95 @@ module eqs_tb;
       check_status_registers();
       check_queue_registers();
       strict_ready_check = 0;
+    endtask
+
+    // A read that meets a core reset returns the value of before the reset,
+    // or waits and returns the reset value. The reset starts from about 4 ns
+    // before the pclk edge that can first take the core's acknowledge (E1) to
+    // 6 ns after it, in quarters of a clk period, and in halves from 10 ns
+    // before it, where the core has not yet performed the read. It lasts 8 to
+    // 12 cycles. E1 is two pclk edges before the edge that completes the same
+    // read without a reset, which is measured before each start.
+    task test_read_across_reset();
+      real step;
+      apb_check_model = 0;
+      step = period_ns / 4;
+      for (int length = 8; length <= 12; length++) begin
+        int points;
+        int kept;
+        int waited;
+        int early;
+        real first_early;
+        real last_early;
+        points = 0;
+        kept = 0;
+        waited = 0;
+        early = 0;
+        first_early = 0;
+        last_early = 0;
+        for (int k = -36; k <= 21; k += k < -14 ? 2 : 1) begin
+          logic [31:0] rdata;
+          bit error;
+          bit done;
+          realtime plain;
+          realtime taken;
+          realtime delay;
+          real offset;
+          offset = k * step;
+          apb_raw(1, pcp_addr(0), 5, rdata, error, done);
+          if (!done || error)
+            fail($sformatf("write of PCP_CLASS[0] before a read across a core reset: done %b pslverr %b", done, error));
+          apb_raw(0, pcp_addr(0), 0, rdata, error, done);
+          plain = apb_done_ns - apb_setup_ns;
+          if (!done || error || rdata !== 32'd5)
+            fail($sformatf("PCP_CLASS[0] reads 0x%08x (pslverr %b) after a write of 5", rdata, error));
+          delay = plain - 2 * PCLK_PERIOD_NS + offset;
+          if (delay < 0)
+            delay = 0;
+          fork
+            apb_raw(0, pcp_addr(0), 0, rdata, error, done);
+            begin
+              wait (apb_psel === 1'b1);
+              #(delay);
+              drive_rst_n(0);
+              #(length * period_ns);
+              drive_rst_n(1);
+            end
+          join
+          taken = apb_done_ns - apb_setup_ns;
+          points++;
+          if (!done || error) begin
+            fail($sformatf("APB read across a core reset of %0d cycles from E1 %s %.2f ns: done %b pslverr %b",
+                           length, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, done, error));
+          end else if (rdata === 32'd5) begin
+            kept++;
+          end else if (rdata === 32'd0 && taken > plain) begin
+            waited++;
+          end else if (rdata === 32'd0) begin
+            if (early == 0)
+              first_early = offset;
+            last_early = offset;
+            early++;
+          end else begin
+            fail($sformatf("APB read across a core reset of %0d cycles from E1 %s %.2f ns returns 0x%08x, neither the value of before the reset (5) nor the reset value (0)",
+                           length, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, rdata));
+          end
+          while (!core_running())
+            wait_cycles(1);
+          wait_cycles(4);
+        end
+        $display("read across a core reset of %0d cycles: %0d starts, %0d read the value of before the reset, %0d waited for the reset value, %0d read the reset value without waiting",
+                 length, points, kept, waited, early);
+        if (early > 0)
+          fail($sformatf("APB read across a core reset of %0d cycles: %0d of %0d starts, from E1 %s %.2f ns to E1 %s %.2f ns, return the reset value 0 at the pclk edge where the read completes without the reset; expected the value of before the reset (5), or 0 only after a longer wait",
+                         length, early, points, first_early < 0 ? "-" : "+", first_early < 0 ? -first_early : first_early,
+                         last_early < 0 ? "-" : "+", last_early < 0 ? -last_early : last_early));
+      end
+      apb_check_model = 1;
+      begin
+        logic [31:0] value;
+        apb_resync(pcp_addr(0), value);
+      end
     endtask
 
     // APB reset alone: traffic unaffected, minimum length at every cycle of a
@@ -2862,6 +3251,10 @@ module eqs_tb;
     shape_queue = -1;
     dr6_queue = -1;
     claim_queue = -1;
+    watch_uid = -1;
+    watch_take = -1;
+    src_honor_stop = 0;
+    grant_trace_on = 0;
     apb_check_model = 1;
     last_grant_cycle = -1;
     generator_defaults();
