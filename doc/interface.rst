@@ -271,15 +271,28 @@ Priorities and cell limits
 
 Each queue has a priority ``QCFG.PRIO`` (0 to 7). The priority selects the
 queue's bit of ``fc_pause`` and its cell limit. The cells held by the queues of
-priority ``p`` (stored or being written) are its occupancy. A cell leaves the
+priority ``p`` (stored or being written) are its occupancy. A sop counts
+towards the occupancy from the cycle after it is taken, and a cell leaves the
 occupancy in the cycle after it leaves on ``eg_*``. A packet is discarded when,
 in the cycle in which its cell limit is checked (see Ingress), occupancy plus
 its cell count would exceed ``PRIO_LIMIT[p]``. ``in_stop[p]`` is 1 while
 occupancy plus 144 exceeds ``PRIO_LIMIT[p]``, so a source that honours it never
-has a packet discarded for that reason. With limits that add up to at most
-1,024, one priority can never take another's room. A change of a queue's
-``PRIO`` while the queue holds cells leaves the occupancy of both priorities
-inexact until it drains. Occupancy counters never go below 0 or above 1,024.
+has a packet discarded for that reason. In the cycle after a sop is taken, and
+in any further cycle in which it waits in the writer's input register
+(``in_ready`` is then low), its priority is not yet known, and ``in_stop``
+counts its cells against every priority. With limits that add up to at most
+1,024, one priority can never take another's room.
+
+A queue's cells are counted, and its packets checked against a cell limit,
+under the priority that the queue had in the last cycle in which it held no
+cells (``CELLS[q]`` was 0 and no packet of the queue was being written). After
+a change of ``PRIO`` while the queue holds cells, its stored and new packets
+therefore count against the former priority's occupancy, limit and
+``in_stop`` until the queue has drained, and a source must honour the
+former priority's ``in_stop`` for the queue meanwhile. The pause bit follows
+the new ``PRIO`` at once. Every cell is released from the priority it was
+counted under, so both occupancies are exact again once the queue has
+drained. Occupancy counters never go below 0 or above 1,024.
 
 Egress
 ------

@@ -172,9 +172,10 @@ Egress, from the cycle in which the grant register loads (cycle 0):
 Grant to first beat, seen at the ports from ``eg_grant_valid`` to ``eg_valid``
 with sop, is 5 cycles against the budget of 6.
 
-Ingress: I (input register at the west pins), M (class lookup, skid buffer of
-two cells, registered ``in_ready``), A (length repair and discard, bank choice
-and allocation, slice write registers, enqueue request), W (data macro write,
+Ingress: I (input register at the west pins), M (class lookup, cell limit
+check and discard decision as the sop leaves I, skid buffer of two cells,
+registered ``in_ready``), A (length repair and discard, bank choice and
+allocation, slice write registers, enqueue request), W (data macro write,
 enqueue into the hub, link write).
 
 Internal interfaces
@@ -233,7 +234,10 @@ The reader frees a cell to the writer (``free_valid``, ``free_addr``,
 ``free_queue``) after its data read. The hub's link read of that cell comes
 earlier, so a freed cell's link word is never read again. The reader tells the
 writer the bank that the data macros read at each capture edge one cycle
-ahead.
+ahead. The writer counts a queue's cells under the priority that the queue
+had when it last held none, so it takes the hub's per-queue ``occupied`` flags
+and the queue of the hub's cell register. The priority of each popped cell is
+looked up there and follows the reader's three stages to its free.
 
 Reader to hub: ``credit_valid``, ``credit_vl[3:0]``, ``credit_blocks[7:0]``
 (east-edge input register, gated by ``eg_credit_ready``) and

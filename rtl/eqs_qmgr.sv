@@ -11,6 +11,7 @@ module eqs_qmgr #(
   input  logic [9:0]                enq_addr,
   input  logic [19:0]               enq_meta,
   output logic                      lwb_stall,
+  output logic [NUM_QUEUES-1:0]     occupied,         // cells enqueued and not yet popped
 
   // SCHEDULER
   input  logic [NUM_QUEUES-1:0]     grant_onehot,     // packet grant, late in the cycle
@@ -121,7 +122,6 @@ module eqs_qmgr #(
   // are counted in rest and reached by link reads.
   logic [N-1:0]     rest_any;
   logic [N-1:0]     ring_full;
-  logic [N-1:0]     occupied;
   logic [N-1:0]     direct_queue;           // enqueue straight into a slot
   logic [N-1:0]     read_here_queue;
   logic [N*10-1:0]  tail_flat;

@@ -154,6 +154,7 @@ module eqs_top #(
   logic [NUM_QUEUES-1:0]    grant_onehot;
   logic [NUM_QUEUES-1:0]    lock_onehot;
   logic [NUM_QUEUES-1:0]    conform;
+  logic [NUM_QUEUES-1:0]    occupied;
 
   // PASS-THROUGH
   logic [575:0] thru_mid;
@@ -265,7 +266,10 @@ module eqs_top #(
     .enq_queue         (enq_queue),
     .enq_addr          (enq_addr),
     .enq_meta          (enq_meta),
-    .lwb_stall         (lwb_stall)
+    .lwb_stall         (lwb_stall),
+    .hub_occupied      (occupied),
+    .cell_valid        (cell_valid),
+    .cell_queue        (cell_queue)
   );
 
   // BUFFER
@@ -297,6 +301,7 @@ module eqs_top #(
     .enq_addr         (enq_addr),
     .enq_meta         (enq_meta),
     .lwb_stall        (lwb_stall),
+    .occupied         (occupied),
     .grant_onehot     (grant_onehot),
     .lock_onehot      (lock_onehot),
     .head_ready       (head_ready),

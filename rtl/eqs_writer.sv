@@ -38,14 +38,21 @@ module eqs_writer #(
   input  logic [1:0]              read_bank,
   input  logic                    free_valid,
   input  logic [9:0]              free_addr,
-  input  logic [5:0]              free_queue,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [5:0]              free_queue,         // checked against the cell register only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // HUB, STAGE W
   output logic                    enq_valid,
   output logic [5:0]              enq_queue,
   output logic [9:0]              enq_addr,
   output logic [19:0]             enq_meta,
-  input  logic                    lwb_stall
+  input  logic                    lwb_stall,
+  input  logic [NUM_QUEUES-1:0]   hub_occupied,       // cells enqueued and not yet popped
+
+  // HUB CELL REGISTER, STAGE H
+  input  logic                    cell_valid,
+  input  logic [5:0]              cell_queue
 );
 
   localparam int BANKS = 4;
@@ -139,6 +146,11 @@ module eqs_writer #(
   logic [2:0]  map_prio;
   logic        map_length_bad;
   logic [7:0]  map_cells;
+  logic        map_drop;
+  logic [3*NUM_QUEUES-1:0] count_prio;  // priority that each queue's cells are counted under
+  logic [10:0] occupancy [PRIOS];
+  logic [11:0] room [PRIOS];           // signed, limit less occupancy
+  logic [PRIOS-1:0] prio_over;
 
   assign i_length = i_sb[13:0];
 
@@ -158,9 +170,22 @@ module eqs_writer #(
   assign map_queue_ok = map_queue < 6'(NUM_QUEUES);
   assign map_index = map_queue_ok ? map_queue[QUEUE_BITS-1:0] : '0;
   assign map_en = map_queue_ok && cfg_en[map_index];
-  assign map_prio = cfg_prio[3*map_index +: 3];
+  assign map_prio = count_prio[3*map_index +: 3];
   assign map_length_bad = (i_length == 14'd0) || (i_length > MAX_LENGTH);
   assign map_cells = i_length[13:6] + {7'd0, |i_length[5:0]};
+
+  // STAGE M, LIMIT CHECK
+  // The discard is decided, and a stored packet counted, as the sop leaves I,
+  // so occupancy covers every sop behind I. The room left under each limit is
+  // kept in a register, so the check is one compare against the cell count.
+  // The room is formed from the limit of the cycle before, so a new
+  // PRIO_LIMIT applies one cycle after the core writes it, many cycles before
+  // the APB transfer completes.
+  for (genvar p = 0; p < PRIOS; p++) begin : g_room
+    assign prio_over[p] = room[p][11] || ((room[p][10:8] == 3'd0) && (room[p][7:0] < map_cells));
+  end
+
+  assign map_drop = map_length_bad || !map_en || prio_over[map_prio];
 
   // STAGE M, SKID BUFFER
   typedef struct packed {
@@ -169,10 +194,8 @@ module eqs_writer #(
     logic [13:0] length;
     logic [3:0]  vl;
     logic [5:0]  queue_id;
-    logic        en;
-    logic [2:0]  prio;
+    logic        drop;
     logic [7:0]  cells;
-    logic        length_bad;
   } cell_info_t;
 
   cell_info_t   i_info;
@@ -197,10 +220,8 @@ module eqs_writer #(
   assign i_info.length = i_length;
   assign i_info.vl = map_vl;
   assign i_info.queue_id = map_queue;
-  assign i_info.en = map_en;
-  assign i_info.prio = map_prio;
+  assign i_info.drop = map_drop;
   assign i_info.cells = map_cells;
-  assign i_info.length_bad = map_length_bad;
 
   assign main_take_spare = main_valid && pop && spare_valid;
   assign main_take_input = i_valid && (!main_valid || (pop && !spare_valid));
@@ -282,11 +303,6 @@ module eqs_writer #(
   logic [5:0]  packet_queue;
   logic [3:0]  packet_vl;
   logic [13:0] packet_length;
-  logic [10:0] occupancy [PRIOS];
-  logic [11:0] room [PRIOS];           // signed, limit less occupancy
-  logic [PRIOS-1:0] prio_over;
-  logic        over_limit;
-  logic        discard;
   logic        act_write;
   logic        write_try;
   logic        act_pad;
@@ -299,16 +315,6 @@ module eqs_writer #(
   logic        remain_last;
   logic        main_last;
 
-  // The room left under each limit is kept in a register, so the check is
-  // one compare against the main cell's count. The room is formed from the
-  // limit of the cycle before, so a new PRIO_LIMIT applies one cycle after the
-  // core writes it, many cycles before the APB transfer completes.
-  for (genvar p = 0; p < PRIOS; p++) begin : g_room
-    assign prio_over[p] = room[p][11] || ((room[p][10:8] == 3'd0) && (room[p][7:0] < main_info.cells));
-  end
-
-  assign over_limit = prio_over[main_info.prio];
-  assign discard = main_info.length_bad || !main_info.en || over_limit;
   assign remain_last = remain == 8'd1;
   assign main_last = main_info.cells == 8'd1;
 
@@ -358,10 +364,10 @@ module eqs_writer #(
       default: begin
         if (main_valid && main_info.sop) begin
           // The count is loaded for a discarded packet too, where it is never
-          // read, which keeps the limit check off this register.
+          // read, which keeps the discard off this register.
           act_pop = 1'b1;
           remain_next = main_info.cells - 8'd1;
-          if (discard) begin
+          if (main_info.drop) begin
             act_drop = 1'b1;
             mode_next = main_info.eop ? MODE_IDLE : MODE_DROP;
           end else begin
@@ -389,10 +395,9 @@ module eqs_writer #(
     endcase
   end
 
-  // The buffer is written for every sop before its discard is known, which
-  // keeps the limit check off the long wires to the slice channels. A
-  // discarded sop leaves its data in the bank's candidate row, which stays
-  // free.
+  // The buffer is written for every sop, discarded or not, which keeps the
+  // discard off the long wires to the slice channels. A discarded sop leaves
+  // its data in the bank's candidate row, which stays free.
   assign write_try = (mode == MODE_PAD) || (main_valid && ((mode == MODE_STORE) || main_info.sop));
 
   assign pop = go && act_pop;
@@ -474,9 +479,6 @@ module eqs_writer #(
   // never waits for the 256-bit search.
   logic             free_q_valid;
   logic [9:0]       free_q_addr;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0]       free_q_queue;       // upper bits are 0 below 64 queues
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0]     free_map [BANKS];
   logic [255:0]     free_row_select;
   logic [10:0]      free_count;
@@ -485,12 +487,10 @@ module eqs_writer #(
     if (rst) begin
       free_q_valid <= 1'b0;
       free_q_addr <= 10'd0;
-      free_q_queue <= 6'd0;
     end else begin
       free_q_valid <= free_valid;
       if (free_valid) begin
         free_q_addr <= free_addr;
-        free_q_queue <= free_queue;
       end
     end
   end
@@ -554,21 +554,92 @@ module eqs_writer #(
 
   assign st_free_cells = free_count;
 
-  // PRIORITY OCCUPANCY
-  logic       release_valid;
-  logic [2:0] release_prio;
+  // COUNTED PRIORITY
+  // A queue's packets are counted under count_prio, which follows PRIO only
+  // while the queue has no sop in I, the skid or W and no cell in the hub.
+  // The hub keeps a packet's sop at least until its eop is enqueued, because
+  // only whole packets are granted, and popped cells carry their priority to
+  // the free, so every cell is released from the priority it was added to.
+  logic [NUM_QUEUES-1:0] queue_busy;
+  logic                  sop_written;      // the sop in W is of packet_queue
 
-  // The queue's priority is looked up a cycle after the free, off the
-  // occupancy update path.
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_valid <= 1'b0;
-      release_prio <= 3'd0;
+      sop_written <= 1'b0;
     end else begin
-      release_valid <= free_q_valid;
-      release_prio <= cfg_prio[3*free_q_queue[QUEUE_BITS-1:0] +: 3];
+      sop_written <= go && act_new;
     end
   end
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_count_prio
+    assign queue_busy[q] = hub_occupied[q]
+                           || (i_valid && i_info.sop && (map_queue == 6'(q)))
+                           || (main_valid && main_info.sop && (main_info.queue_id == 6'(q)))
+                           || (spare_valid && spare_info.sop && (spare_info.queue_id == 6'(q)))
+                           || (sop_written && (packet_queue == 6'(q)));
+
+    always_ff @(posedge clk) begin
+      if (rst || !queue_busy[q]) begin
+        count_prio[3*q +: 3] <= cfg_prio[3*q +: 3];
+      end
+    end
+  end
+
+  // RELEASE PRIORITY
+  // A popped cell takes its queue's counted priority at the cell register,
+  // in the cycle after the pop, before that priority can change. The priority
+  // then follows the reader's stages A, C and D to the free register.
+  logic [2:0] release_prio [4];
+
+  always_ff @(posedge clk) begin
+    release_prio[0] <= count_prio[3*cell_queue[QUEUE_BITS-1:0] +: 3];
+    release_prio[1] <= release_prio[0];
+    release_prio[2] <= release_prio[1];
+    release_prio[3] <= release_prio[2];
+  end
+
+  // PRIORITY OCCUPANCY
+  // A sop taken in this cycle, or one that stays in I, is not counted in the
+  // next cycle, so in_stop then counts its cells under every priority.
+  logic sop_counted;
+  logic take_sop;
+  logic hold_sop;
+  logic take_remainder;
+
+  assign sop_counted = i_moves && i_info.sop && map_en && !map_length_bad;
+  assign take_sop = take && in_sb[28];
+  assign hold_sop = i_valid && !i_moves && i_info.sop;
+  assign take_remainder = |in_sb[5:0];
+
+  // The cells of a length exceed a margin of 0 to 255 when its 64-byte count
+  // exceeds the margin, or equals it with a remainder. The compare is a tree
+  // against a margin formed early from registers, and the remainder enters
+  // last, so the length from the pins passes a few gates only.
+  function automatic logic cells_over(input logic [11:0] margin, input logic [7:0] blocks, input logic remainder);
+    logic [7:0] greater;
+    logic [7:0] equal;
+    logic [3:0] greater_pair;
+    logic [3:0] equal_pair;
+    logic [1:0] greater_quad;
+    logic [1:0] equal_quad;
+    logic       blocks_greater;
+    logic       blocks_equal;
+    for (int i = 0; i < 8; i++) begin
+      greater[i] = blocks[i] && !margin[i];
+      equal[i] = blocks[i] == margin[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      greater_pair[i] = greater[2*i+1] || (equal[2*i+1] && greater[2*i]);
+      equal_pair[i] = equal[2*i+1] && equal[2*i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      greater_quad[i] = greater_pair[2*i+1] || (equal_pair[2*i+1] && greater_pair[2*i]);
+      equal_quad[i] = equal_pair[2*i+1] && equal_pair[2*i];
+    end
+    blocks_greater = greater_quad[1] || (equal_quad[1] && greater_quad[0]);
+    blocks_equal = equal_quad[1] && equal_quad[0];
+    return (margin[11:8] == 4'd0) && (blocks_greater || (blocks_equal && remainder));
+  endfunction
 
   // Both outcomes of an add are formed from registers, and the late add only
   // selects between them.
@@ -583,19 +654,27 @@ module eqs_writer #(
     logic [10:0] add_value;
     logic [11:0] keep_room;
     logic [11:0] add_room;
-    logic [11:0] stop_level;
+    logic [11:0] keep_margin;            // signed, room beyond one largest packet
+    logic [11:0] add_margin;
+    logic        keep_stop;
+    logic        add_stop;
 
     assign limit = {1'b0, cfg_prio_limit[11*p +: 11]};
-    assign add = go && act_new && (main_info.prio == 3'(p));
-    assign sub = release_valid && (release_prio == 3'(p)) && (occupancy[p] != 11'd0);
-    // An add passed the room check, so it never carries the occupancy past
-    // the limit, and no saturation is needed.
+    assign add = sop_counted && (map_prio == 3'(p)) && !prio_over[p];
+    assign sub = free_q_valid && (release_prio[3] == 3'(p));
+    // An add passed the room check and every release finds its own count,
+    // so the occupancy needs no saturation either way.
     assign keep_value = occupancy[p] - (sub ? 11'd1 : 11'd0);
-    assign add_sum = {1'b0, occupancy[p]} + {4'd0, main_info.cells} - (sub ? 12'd1 : 12'd0);
+    assign add_sum = {1'b0, occupancy[p]} + {4'd0, map_cells} - (sub ? 12'd1 : 12'd0);
     assign add_value = add_sum[10:0];
     assign keep_room = limit - {1'b0, keep_value};
-    assign add_room = limit - {1'b0, occupancy[p]} - {4'd0, main_info.cells} + (sub ? 12'd1 : 12'd0);
-    assign stop_level = {1'b0, occupancy[p]} + {4'd0, MAX_PACKET_CELLS};
+    assign add_room = limit - {1'b0, occupancy[p]} - {4'd0, map_cells} + (sub ? 12'd1 : 12'd0);
+    assign keep_margin = keep_room - {4'd0, MAX_PACKET_CELLS};
+    assign add_margin = add_room - {4'd0, MAX_PACKET_CELLS};
+    // For a sop that stays in I the add outcome is the keep outcome less its
+    // cells, because nothing is added in that cycle.
+    assign keep_stop = keep_margin[11] || (hold_sop && add_margin[11]) || (take_sop && cells_over(keep_margin, in_sb[13:6], take_remainder));
+    assign add_stop = add_margin[11] || (take_sop && cells_over(add_margin, in_sb[13:6], take_remainder));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -605,11 +684,12 @@ module eqs_writer #(
       end else begin
         occupancy[p] <= add ? add_value : keep_value;
         room[p] <= add ? add_room : keep_room;
-        in_stop[p] <= stop_level > limit;
+        in_stop[p] <= add ? add_stop : keep_stop;
       end
     end
 
     a_add_in_limit : assert property (@(posedge clk) disable iff (rst) !(add && (add_sum > {1'b0, BUFFER_CELLS})));
+    a_release_counted : assert property (@(posedge clk) disable iff (rst) !(sub && (occupancy[p] == 11'd0)));
   end
 
   // DROP AND MISMATCH COUNTS
@@ -643,5 +723,7 @@ module eqs_writer #(
   a_input_room : assert property (@(posedge clk) disable iff (rst) !(take && i_valid && !i_moves));
   a_pop_valid : assert property (@(posedge clk) disable iff (rst) !(pop && !main_valid));
   a_write_tried : assert property (@(posedge clk) disable iff (rst) !(alloc_fire && !write_try));
+  a_free_delay : assert property (@(posedge clk) disable iff (rst) free_valid == $past(cell_valid, 3));
+  a_free_queue : assert property (@(posedge clk) disable iff (rst) free_valid |-> (free_queue == $past(cell_queue, 3)));
 
 endmodule
