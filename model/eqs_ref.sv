@@ -70,6 +70,13 @@ package eqs_ref_pkg;
     int limit_slack[NUM_PRIOS];
     int next_uid;
 
+    // A queue's cells count under the priority that it had when it last held
+    // none. The hub lets go of a queue a few cycles before its last cell
+    // leaves on eg_*, so a sop taken then after a PRIO change may count under
+    // either priority. No test changes PRIO in that window.
+    int count_prio[MAX_QUEUES];
+    int queue_cells[MAX_QUEUES];    // taken and not yet left on eg_*
+
     // INGRESS STATE
     ingress_state_e in_state;
     eqs_packet in_packet;
@@ -123,6 +130,8 @@ package eqs_ref_pkg;
         q_burst[q] = MIN_QUANTUM;
         queue_deficit[q] = 0;
         tokens[q] = longint'(MIN_QUANTUM) * 256;
+        count_prio[q] = q % 8;
+        queue_cells[q] = 0;
         store[q].delete();
       end
       for (int l = 0; l < 8; l++) begin
@@ -343,7 +352,9 @@ package eqs_ref_pkg;
         length = sb[13:0];
         queue = class_of(sb);
         cells = (length + CELL_BYTES - 1) / CELL_BYTES;
-        prio = q_prio[queue];
+        if (queue_cells[queue] == 0)
+          count_prio[queue] = q_prio[queue];
+        prio = count_prio[queue];
 
         if (length == 0 || length > MAX_LENGTH || (enable_known && !q_en[queue])) begin
           drop_count++;
@@ -372,6 +383,7 @@ package eqs_ref_pkg;
         in_packet.first_take = cycle;
         in_packet.data.push_back(data);
         held[prio] += cells;
+        queue_cells[queue] += cells;
         if (in_packet.maybe_dropped) begin
           held_maybe[prio] += cells;
           drop_unresolved++;
@@ -432,6 +444,7 @@ package eqs_ref_pkg;
     // Packet leaves the store, either at its sop on eg_* or as a resolved drop.
     function void packet_gone(eqs_packet packet, bit dropped);
       held[packet.prio] -= dropped ? packet.cells : 0;
+      queue_cells[packet.queue] -= dropped ? packet.cells : 0;
       if (packet.maybe_dropped) begin
         held_maybe[packet.prio] -= packet.cells;
         drop_unresolved--;
@@ -440,10 +453,12 @@ package eqs_ref_pkg;
       end
     endfunction
 
-    // One cell of a packet of priority prio left on eg_*.
-    function void cell_gone(int prio);
-      if (held[prio] > 0)
-        held[prio]--;
+    // One cell of the packet left on eg_*.
+    function void cell_gone(eqs_packet packet);
+      if (held[packet.prio] > 0)
+        held[packet.prio]--;
+      if (queue_cells[packet.queue] > 0)
+        queue_cells[packet.queue]--;
     endfunction
 
     function int cells_held(int queue);

@@ -588,14 +588,25 @@ module eqs_writer #(
   // RELEASE PRIORITY
   // A popped cell takes its queue's counted priority at the cell register,
   // in the cycle after the pop, before that priority can change. The priority
-  // then follows the reader's stages A, C and D to the free register.
-  logic [2:0] release_prio [4];
+  // then follows the reader's stages A, C and D to the free register. The
+  // release waits one more cycle, so a cell leaves the occupancy in the cycle
+  // after it leaves on eg_*.
+  logic       release_valid;
+  logic [2:0] release_prio [5];
 
   always_ff @(posedge clk) begin
     release_prio[0] <= count_prio[3*cell_queue[QUEUE_BITS-1:0] +: 3];
-    release_prio[1] <= release_prio[0];
-    release_prio[2] <= release_prio[1];
-    release_prio[3] <= release_prio[2];
+    for (int stage = 1; stage < 5; stage++) begin
+      release_prio[stage] <= release_prio[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= free_q_valid;
+    end
   end
 
   // PRIORITY OCCUPANCY
@@ -661,7 +672,7 @@ module eqs_writer #(
 
     assign limit = {1'b0, cfg_prio_limit[11*p +: 11]};
     assign add = sop_counted && (map_prio == 3'(p)) && !prio_over[p];
-    assign sub = free_q_valid && (release_prio[3] == 3'(p));
+    assign sub = release_valid && (release_prio[4] == 3'(p));
     // An add passed the room check and every release finds its own count,
     // so the occupancy needs no saturation either way.
     assign keep_value = occupancy[p] - (sub ? 11'd1 : 11'd0);

@@ -231,6 +231,9 @@ module eqs_tb;
   int watch_uid;                  // packet whose sop take cycle is recorded
   longint watch_take;             // falling edge before the take, or -1
   logic [7:0] stop_hist[64];
+  logic ready_hist[64];
+  int release_queue;              // queue whose egress cycles are recorded, or -1
+  longint release_cycles[$];
   longint in_takes;
   longint in_ready_low_cycles;
 
@@ -815,7 +818,7 @@ module eqs_tb;
         fail($sformatf("eg_sb valid bytes %0d on cell %0d, expected %0d (length %0d)", sb[7:2], eg_index, valid_bytes, eg_packet.length));
       if (eg_index < eg_packet.data.size() && ((eg_data ^ eg_packet.data[eg_index]) & mask) != '0)
         fail($sformatf("data of cell %0d of packet uid %0d on queue %0d differs", eg_index, eg_packet.uid, eg_packet.queue));
-      model.cell_gone(eg_packet.prio);
+      model.cell_gone(eg_packet);
       if (win_on)
         win_bytes[eg_packet.queue] += valid_bytes == 0 ? 64 : valid_bytes;
       total_bytes[eg_packet.queue] += valid_bytes == 0 ? 64 : valid_bytes;
@@ -970,6 +973,9 @@ module eqs_tb;
     end
     core_resetting = rst_low_seen ? cycle >= rst_fall + 2 + rst_fall_late : cycle == rst_rise;
     stop_hist[cycle % 64] = in_stop;
+    ready_hist[cycle % 64] = in_ready;
+    if (release_queue >= 0 && eg_valid === 1'b1 && eg_sb[13:8] == 6'(release_queue))
+      release_cycles.push_back(cycle);
 
     if (started && core_resetting)
       check_reset_outputs();
@@ -2409,6 +2415,8 @@ module eqs_tb;
 
       test_prio_move();
       test_stop_timing();
+      test_stop_window();
+      test_stop_release();
     endtask
 
     // Checks in_stop[p] against PRIO_LIMIT[p] on both sides of the expected
@@ -2425,8 +2433,12 @@ module eqs_tb;
 
     // Occupancy after a PRIO change. Queue 10 moves from priority 2 to 6
     // with 44 cells, and queue 14 holds 100 cells of priority 6 behind its
-    // disable. Once queue 10 has drained, both occupancies are exact again.
+    // disable. Until queue 10 drains, its new packets count against the
+    // occupancy, limit and in_stop of priority 2, while its pause bit is
+    // already that of priority 6. Once it has drained, both occupancies are
+    // exact again and its next packet counts under priority 6.
     task test_prio_move();
+      logic [31:0] drops_before;
       logic [31:0] drops;
       logic [31:0] cells;
       int stored;
@@ -2440,28 +2452,83 @@ module eqs_tb;
       wait_source_empty(1000);
       wait_cycles(16);
       set_qcfg(14, 0, 0, 0, 6, 0);
-      apb_write(queue_addr(10, QCFG), 32'h0c1);
-      pause_drive = 8'h00;
+      set_qcfg(10, 1, 0, 0, 6, 0);
+      expect_occupancy(2, 44, "priority 2 after queue 10 moved to priority 6 with 44 cells");
+      expect_occupancy(6, 100, "priority 6 after queue 10 moved to it with 44 cells");
+
+      // new packets of the moved queue count under priority 2
+      void'(push_packet(10, 7 * 64 - 30));
+      wait_source_empty(1000);
+      wait_cycles(16);
+      expect_occupancy(2, 51, "priority 2 after a 7-cell packet to queue 10, moved to priority 6 with 44 cells");
+      expect_occupancy(6, 100, "priority 6 after a 7-cell packet to queue 10, moved to it with 44 cells");
+
+      // and are checked against the limit of priority 2
+      model.limit_slack[2] = 0;
+      model.limit_slack[6] = 0;
+      apb_write(limit_addr(2), 51 + 6);
+      apb_write(limit_addr(6), BUFFER_CELLS);
+      apb_read(REG_DROP, drops_before);
+      void'(push_packet(10, 7 * 64));
+      wait_source_empty(1000);
+      wait_cycles(16);
+      apb_read(REG_DROP, drops);
+      apb_read(queue_addr(10, CELLS), cells);
+      if (drops != drops_before + 1 || cells != 51)
+        fail($sformatf("PRIO change: a 7-cell packet to queue 10 with 51 cells of priority 2 held and PRIO_LIMIT[2] 57 gives DROP_COUNT +%0d and CELLS[10] %0d, expected +1 and 51",
+                       drops - drops_before, cells));
+      apb_write(limit_addr(2), BUFFER_CELLS);
+      apb_write(limit_addr(6), 100 + 6);
+      drops_before = drops;
+      void'(push_packet(10, 7 * 64));
+      wait_source_empty(1000);
+      wait_cycles(16);
+      apb_read(REG_DROP, drops);
+      apb_read(queue_addr(10, CELLS), cells);
+      if (drops != drops_before || cells != 58)
+        fail($sformatf("PRIO change: a 7-cell packet to queue 10 with 100 cells of priority 6 held and PRIO_LIMIT[6] 106 gives DROP_COUNT +%0d and CELLS[10] %0d, expected +0 and 58",
+                       drops - drops_before, cells));
+      apb_write(limit_addr(6), BUFFER_CELLS);
+      model.limit_slack[2] = LIMIT_SLACK;
+      model.limit_slack[6] = LIMIT_SLACK;
+      check_status_registers();
+
+      // the pause bit of priority 6 holds queue 10, that of priority 2 does not
+      idle_mask_queue = 10;
+      pause_drive = 8'h40;
+      wait_cycles(100);
+      idle_mask_queue = -1;
+      pause_drive = 8'h04;
       wait_drained(2000, 0);
       apb_expect(REG_FREE, BUFFER_CELLS - 100, "FREE_CELLS after queue 10 drained under its new priority");
       apb_expect(queue_addr(10, CELLS), 0, "CELLS[10] after it drained");
       expect_occupancy(2, 0, "priority 2 after queue 10 moved to priority 6 with 44 cells and drained");
       expect_occupancy(6, 100, "priority 6 after queue 10 moved in with 44 cells and drained");
 
+      // drained, queue 10 counts under priority 6
+      pause_drive = 8'h44;
+      void'(push_packet(10, 5 * 64));
+      wait_source_empty(1000);
+      wait_cycles(16);
+      expect_occupancy(6, 105, "priority 6 after a 5-cell packet to queue 10, drained after its move to priority 6");
+      expect_occupancy(2, 0, "priority 2 after a 5-cell packet to queue 10, drained after its move to priority 6");
+      pause_drive = 8'h04;
+      wait_drained(2000, 0);
+
       // a full-size packet at the limit of 144 is stored
       apb_write(limit_addr(2), MAX_CELLS);
       apb_write(limit_addr(6), BUFFER_CELLS);
-      pause_drive = 8'h04;
+      apb_read(REG_DROP, drops_before);
       void'(push_packet(2, MAX_LENGTH));
       wait_source_empty(1000);
       wait_cycles(16);
       apb_read(REG_DROP, drops);
       apb_read(queue_addr(2, CELLS), cells);
       stored = model.store[2].size();
-      if (drops != 0 || cells != MAX_CELLS) begin
-        fail($sformatf("PRIO change: a 144-cell packet to queue 2 with priority 2 empty and PRIO_LIMIT[2] 144 gives DROP_COUNT %0d and CELLS[2] %0d, expected 0 and 144",
-                       drops, cells));
-        if (drops == 1 && cells == 0 && stored == 1) begin
+      if (drops != drops_before || cells != MAX_CELLS) begin
+        fail($sformatf("PRIO change: a 144-cell packet to queue 2 with priority 2 empty and PRIO_LIMIT[2] 144 gives DROP_COUNT +%0d and CELLS[2] %0d, expected +0 and 144",
+                       drops - drops_before, cells));
+        if (drops == drops_before + 1 && cells == 0 && stored == 1) begin
           model.packet_gone(model.store[2][0], 1);
           model.drop_count++;
           void'(model.store[2].pop_front());
@@ -2523,6 +2590,145 @@ module eqs_tb;
         watch_uid = -1;
         check_status_registers();
       end
+    endtask
+
+    // While a sop just taken has no known priority, in_stop counts it
+    // against every priority. Priority 5 holds 30 cells under a limit of
+    // 30 + 144 + 19, so only a sop of 20 cells or more for priority 3 raises
+    // in_stop[5], in the cycle after its take and in each cycle in which it
+    // then waits in the input register.
+    task test_stop_window();
+      int lengths[4];
+      longint take;
+      longint ready;
+      fresh_core(2048);
+      src_offer_pct = 100;
+      pause_drive = 8'h28;
+      void'(push_packet(5, 30 * 64 - 5));
+      wait_source_empty(1000);
+      wait_cycles(16);
+      apb_write(limit_addr(5), 30 + MAX_CELLS + 19);
+      wait_cycles(4);
+      if (in_stop[5] !== 1'b0)
+        fail($sformatf("in_stop[5] %b with 30 cells held of PRIO_LIMIT[5] %0d", in_stop[5], 30 + MAX_CELLS + 19));
+
+      // a sop that moves on at once
+      lengths = '{19 * 64, 19 * 64 + 1, 20 * 64, MAX_LENGTH};
+      foreach (lengths[i]) begin
+        int cells;
+        bit expected;
+        cells = (lengths[i] + 63) / 64;
+        expected = cells >= 20;
+        watch_take = -1;
+        watch_uid = push_packet(3, lengths[i]);
+        for (int k = 0; k < 100 && (watch_take < 0 || cycle < watch_take + 5); k++)
+          wait_cycles(1);
+        take = watch_take;
+        if (take < 0) begin
+          fail("in_stop window: the sop for priority 3 was not taken");
+        end else begin
+          if (ready_hist[(take + 1) % 64] !== 1'b1)
+            fail("in_stop window: in_ready low in the cycle after a sop was taken by an idle writer");
+          for (int k = 0; k <= 5; k++)
+            if (stop_hist[(take + k) % 64][5] !== (k == 1 && expected))
+              fail($sformatf("in_stop window: in_stop[5] %b in cycle t+%0d after a %0d-cell sop for priority 3 was taken in cycle t, expected %b",
+                             stop_hist[(take + k) % 64][5], k, cells, k == 1 && expected));
+        end
+        wait_source_empty(1000);
+        wait_cycles(8);
+      end
+
+      // A sop that waits in the input register. The first packet is cut
+      // short by the next sop after one cell, and the sop of the third is
+      // taken while the writer pads the first.
+      watch_uid = -1;
+      void'(push_packet(3, 10 * 64, -1, SHAPE_SOP_EARLY, 1));
+      void'(push_packet(3, 2 * 64));
+      watch_take = -1;
+      watch_uid = push_packet(3, 20 * 64 - 3);
+      ready = -1;
+      for (int k = 0; k < 100 && ready < 0; k++) begin
+        wait_cycles(1);
+        if (watch_take >= 0 && cycle > watch_take + 1 && ready_hist[cycle % 64] === 1'b1)
+          ready = cycle;
+      end
+      take = watch_take;
+      if (take < 0 || ready < 0) begin
+        fail("in_stop window: the sop for priority 3 was not taken, or in_ready did not rise after it");
+      end else begin
+        wait_cycles(4);
+        $display("in_stop window: sop taken in cycle t waits until in_ready rises in t+%0d; in_stop[5] from t to t+%0d: %s",
+                 ready - take, ready - take + 2, stop_string(5, take, ready + 2));
+        if (ready - take < 3)
+          fail($sformatf("bench: the sop waited %0d cycles, the stimulus is meant to hold it in the input register", ready - take - 1));
+        for (longint c = take; c <= ready + 2; c++)
+          if (stop_hist[c % 64][5] !== (c > take && c < ready))
+            fail($sformatf("in_stop window: in_stop[5] %b in cycle t+%0d, a 20-cell sop for priority 3 was taken in cycle t and in_ready rose in t+%0d",
+                           stop_hist[c % 64][5], c - take, ready - take));
+      end
+      watch_uid = -1;
+
+      pause_drive = 8'h00;
+      wait_drained(5000);
+      check_status_registers();
+    endtask
+
+    function string stop_string(int prio, longint first, longint last);
+      string text;
+      text = "";
+      for (longint c = first; c <= last; c++)
+        text = {text, stop_hist[c % 64][prio] === 1'b1 ? "1" : stop_hist[c % 64][prio] === 1'b0 ? "0" : "x"};
+      return text;
+    endfunction
+
+    // A cell leaves the occupancy in the cycle after it leaves on eg_*, so
+    // in_stop falls one cycle after the cell that takes the occupancy back
+    // to the threshold. Queue 2 holds 65 cells of priority 2, and
+    // PRIO_LIMIT[2] makes its first, a middle, the last and a cell of its
+    // third packet that cell in turn.
+    task test_stop_release();
+      int lengths[3];
+      int picks[4];
+      int held;
+      fresh_core(2048);
+      src_offer_pct = 100;
+      lengths = '{20 * 64, 15 * 64 - 9, 30 * 64 - 40};
+      held = 65;
+      picks = '{0, 9, 19, 47};
+      foreach (picks[i]) begin
+        int limit;
+        longint leave;
+        pause_drive = 8'h04;
+        foreach (lengths[j])
+          void'(push_packet(2, lengths[j]));
+        wait_source_empty(1000);
+        wait_cycles(16);
+        limit = held + MAX_CELLS - 1 - picks[i];
+        apb_write(limit_addr(2), limit);
+        wait_cycles(4);
+        if (in_stop[2] !== 1'b1)
+          fail($sformatf("in_stop[2] %b with %0d cells held of PRIO_LIMIT[2] %0d", in_stop[2], held, limit));
+        release_cycles.delete();
+        release_queue = 2;
+        pause_drive = 8'h00;
+        for (int k = 0; k < 500 && (release_cycles.size() <= picks[i] || cycle < release_cycles[picks[i]] + 3); k++)
+          wait_cycles(1);
+        release_queue = -1;
+        if (release_cycles.size() <= picks[i]) begin
+          fail($sformatf("in_stop release: only %0d cells of queue 2 left", release_cycles.size()));
+        end else begin
+          leave = release_cycles[picks[i]];
+          $display("in_stop release: cell %0d of priority 2 leaves on eg_* in cycle e; in_stop[2] from e-2 to e+2: %s",
+                   picks[i], stop_string(2, leave - 2, leave + 2));
+          for (longint c = leave - 2; c <= leave + 2; c++)
+            if (stop_hist[c % 64][2] !== (c <= leave))
+              fail($sformatf("in_stop release: in_stop[2] %b in cycle e%s%0d, where cell %0d of %0d held by priority 2 leaves on eg_* in cycle e and PRIO_LIMIT[2] is %0d",
+                             stop_hist[c % 64][2], c < leave ? "-" : "+", c < leave ? leave - c : c - leave, picks[i], held, limit));
+        end
+        wait_drained(2000);
+        apb_write(limit_addr(2), BUFFER_CELLS);
+      end
+      check_status_registers();
     endtask
 
     // Register map, ingress repair, configuration during traffic and DR-4 disable.
@@ -3253,6 +3459,7 @@ module eqs_tb;
     claim_queue = -1;
     watch_uid = -1;
     watch_take = -1;
+    release_queue = -1;
     src_honor_stop = 0;
     grant_trace_on = 0;
     apb_check_model = 1;
