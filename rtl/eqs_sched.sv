@@ -394,7 +394,7 @@ module eqs_sched #(
 
   // CREDITS
   logic [8:0]  credit_near [VLS];           // credits clipped at 511 after the pending charge and the return
-  logic [VLS-1:0] credit_spare;             // enough for any packet after any one charge
+  logic [7:0]  credit_small [VLS];          // the same clipped at 255, enough to judge one packet
   logic [VLS-1:0] credit_over;
 
   for (genvar v = 0; v < VLS; v++) begin : g_credit
@@ -416,7 +416,7 @@ module eqs_sched #(
     assign credit_low = (|credit[v][12:10]) ? 10'd1023 : credit[v][9:0];
     assign near_sum = 11'(credit_low) - 11'(charge) + 11'(returned);
     assign credit_near[v] = (near_sum > 11'd511) ? 9'd511 : near_sum[8:0];
-    assign credit_spare[v] = near_sum >= 11'd288;
+    assign credit_small[v] = (near_sum > 11'd255) ? 8'd255 : near_sum[7:0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -443,25 +443,28 @@ module eqs_sched #(
 
   // MARGINS FOR THE NEXT CYCLE
   // One credit multiplexer per queue serves both outcomes of the grant when
-  // the next packet stays on the head's VL. Otherwise the popped queue is
-  // eligible in the next cycle only on a VL with credits to spare, and its
-  // exact margin follows a cycle later.
+  // the next packet stays on the head's VL. A next packet on another VL meets
+  // no pending charge in the cycle after the pop, since that charge, if any,
+  // is the popped packet's on the head's VL. Only the sign of its margin
+  // matters then, and a narrower multiplexer with a compare gives it.
   for (genvar q = 0; q < N; q++) begin : g_margin
     logic [3:0] keep_vl;
     logic [3:0] pop_vl;
     logic [8:0] keep_near;
+    logic [7:0] pop_cells;
     logic [9:0] pop_margin;
     logic [9:0] keep_margin;
 
     assign keep_vl = next_keep_vl[4*q +: 4];
     assign pop_vl = next_pop_vl[4*q +: 4];
     assign keep_near = credit_near[keep_vl];
+    assign pop_cells = cells_of(next_pop_length[14*q +: 14]);
     assign keep_margin = 10'(keep_near) - 10'(cells_of(next_keep_length[14*q +: 14]));
 
     always_comb begin
       if (pop_vl == keep_vl) begin
-        pop_margin = 10'(keep_near) - 10'(cells_of(next_pop_length[14*q +: 14]));
-      end else if (credit_spare[pop_vl]) begin
+        pop_margin = 10'(keep_near) - 10'(pop_cells);
+      end else if (credit_small[pop_vl] >= pop_cells) begin
         pop_margin = 10'd255;
       end else begin
         pop_margin = 10'h200;
@@ -493,37 +496,104 @@ module eqs_sched #(
 
   // VL CLAIMS
   // A queue that was credit-blocked in the previous cycle competes for the
-  // claim of its VL. One claim is taken per cycle, by the highest rank. A
-  // winner whose VL was claimed in the meantime takes nothing, which keeps
-  // the claim flags out of the ranking.
-  logic [N-1:0]   take_request;
-  logic [N-1:0]   take_onehot;
-  logic [15:0]    take_vl;
-  logic           take_ok;
-  logic [N-1:0]   release_claim;
-  logic [15:0]    release_vl;
+  // claim of its VL, and every VL without a claim is taken by its
+  // highest-ranked competitor in the same cycle. Queues on a claimed VL, its
+  // owner among them, do not compete. A winner that is granted in this cycle
+  // takes nothing, which keeps the grant out of the ranking.
+  localparam int BLOCK = 8;
+  localparam int BLOCKS = (N + BLOCK - 1) / BLOCK;
 
-  assign take_request = credit_blocked & candidate;
+  logic [N-1:0]       take_request;
+  logic [3:0]         blocked_vl [N];            // head VL of the previous cycle
+  logic [15:0]        blocked_onehot [N];
+  logic [N-1:0]       rival [N];                 // rival[q][r]: r ranks above q on its VL, in its block
+  logic [N-1:0]       block_win;
+  logic [VLS-1:0]     lead_valid [BLOCKS];       // the block has a winner on the VL
+  logic [3:0]         lead_class [BLOCKS][VLS];
+  logic [BLOCKS-1:0]  lead_rival [VLS][BLOCKS];  // lead_rival[v][k][j]: block j's winner ranks above block k's
+  logic [N-1:0]       take_win;
+  logic [N-1:0]       take;
+  logic [15:0]        take_vl;
+  logic [N-1:0]       release_claim;
+  logic [15:0]        release_vl;
 
-  always_comb begin
-    logic [N-1:0] pool;
-    logic [N-1:0] key_bit;
-    logic [N-1:0] match;
-    pool = take_request;
-    for (int b = 3; b >= 0; b--) begin
-      for (int q = 0; q < N; q++) begin
-        key_bit[q] = class_id[q][b];
-      end
-      match = pool & key_bit;
-      pool = (|match) ? match : pool;
-    end
-    take_onehot = first_queue(pool);
+  assign take_request = credit_blocked & candidate & ~claimed;
+
+  // A competitor was not eligible in the previous cycle, so its head is
+  // unchanged. The ranking reads a registered copy of the head VL, which keeps
+  // the compares below off the head VL in the grant loop.
+  always_ff @(posedge clk) begin
+    blocked_vl <= vl;
   end
+
+  // RANKING WITHIN A BLOCK
+  // Each pair of a block of eight queues is compared once. The order of the
+  // pair follows from the configuration alone, and only the VL match follows
+  // the heads.
+  for (genvar q = 0; q < N; q++) begin : g_rank
+    assign blocked_onehot[q] = 16'd1 << blocked_vl[q];
+
+    for (genvar r = 0; r < N; r++) begin : g_pair
+      if ((r / BLOCK == q / BLOCK) && (r < q)) begin : g_lower
+        logic same_vl;
+        logic lower_first;
+        assign same_vl = blocked_vl[r] == blocked_vl[q];
+        assign lower_first = class_id[r] >= class_id[q];
+        assign rival[q][r] = same_vl && lower_first;
+        assign rival[r][q] = same_vl && !lower_first;
+      end else if ((r / BLOCK != q / BLOCK) || (r == q)) begin : g_apart
+        assign rival[q][r] = 1'b0;
+      end
+    end
+
+    assign block_win[q] = take_request[q] && !(|(take_request & rival[q]));
+  end
+
+  // RANKING BETWEEN BLOCKS
+  // Each block offers at most one winner per VL. A lower block holds the
+  // lower queue ids, so it wins a tie of class.
+  for (genvar k = 0; k < BLOCKS; k++) begin : g_lead
+    always_comb begin
+      lead_valid[k] = '0;
+      for (int v = 0; v < VLS; v++) begin
+        lead_class[k][v] = 4'd0;
+      end
+      for (int q = k * BLOCK; q < N && q < (k + 1) * BLOCK; q++) begin
+        lead_valid[k] = lead_valid[k] | (block_win[q] ? blocked_onehot[q] : 16'd0);
+        for (int v = 0; v < VLS; v++) begin
+          lead_class[k][v] = lead_class[k][v] | ((block_win[q] && blocked_onehot[q][v]) ? class_id[q] : 4'd0);
+        end
+      end
+    end
+  end
+
+  for (genvar v = 0; v < VLS; v++) begin : g_lead_rank
+    for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+      assign lead_rival[v][k][k] = 1'b0;
+
+      for (genvar j = 0; j < k; j++) begin : g_lower
+        logic lower_first;
+        assign lower_first = lead_class[j][v] >= lead_class[k][v];
+        assign lead_rival[v][k][j] = lead_valid[j][v] && lower_first;
+        assign lead_rival[v][j][k] = lead_valid[k][v] && !lower_first;
+      end
+    end
+  end
+
+  for (genvar q = 0; q < N; q++) begin : g_take
+    logic [VLS-1:0] beaten;
+    for (genvar v = 0; v < VLS; v++) begin : g_vl
+      assign beaten[v] = |lead_rival[v][q / BLOCK];
+    end
+    assign take_win[q] = block_win[q] && !(|(beaten & blocked_onehot[q]));
+  end
+
+  assign take = take_win & ~grant_onehot;
 
   always_comb begin
     take_vl = '0;
     for (int q = 0; q < N; q++) begin
-      take_vl = take_vl | (take_onehot[q] ? vl_onehot[q] : 16'd0);
+      take_vl = take_vl | (take[q] ? blocked_onehot[q] : 16'd0);
     end
   end
 
@@ -537,7 +607,6 @@ module eqs_sched #(
     assign release_vl[v] = |(owner_mask & (grant_onehot | ~candidate));
   end
 
-  assign take_ok = (|take_request) && !(|(take_onehot & grant_onehot)) && !(|(take_vl & claim_valid));
   assign release_claim = owns & (grant_onehot | ~candidate);
 
   always_ff @(posedge clk) begin
@@ -547,8 +616,8 @@ module eqs_sched #(
       credit_blocked <= '0;
       paused <= '0;
     end else begin
-      owns <= (owns & ~release_claim) | (take_ok ? take_onehot : '0);
-      claim_valid <= (claim_valid & ~release_vl) | (take_ok ? take_vl : 16'd0);
+      owns <= (owns & ~release_claim) | take;
+      claim_valid <= (claim_valid & ~release_vl) | take_vl;
       credit_blocked <= candidate & ~claim_block & ~credit_ok;
       for (int q = 0; q < N; q++) begin
         paused[q] <= pause[cfg_prio[3*q +: 3]];
@@ -590,5 +659,8 @@ module eqs_sched #(
     a_claim_owner : assert property (@(posedge clk) disable iff (rst) $onehot0(owner_on_vl));
   end
   a_claim_mark : assert property (@(posedge clk) disable iff (rst) (|(owns & ~claimed)) == 1'b0);
+  for (genvar q = 0; q < N; q++) begin : g_take_check
+    a_claim_taken : assert property (@(posedge clk) disable iff (rst) (take_request[q] && !(|(grant_vl & vl_onehot[q]))) |=> claimed[q]);
+  end
 
 endmodule
