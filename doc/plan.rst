@@ -335,12 +335,12 @@ Size
 ----
 
 The block is built at ``NUM_QUEUES`` = 24, and its planned size is about
-87,000 instances, of which about 16,400 are registers. Ooty-EQS architecture
+90,700 instances, of which about 16,600 are registers. Ooty-EQS architecture
 (section Budgets) estimated about 50,000 instances with about 13,000
 flip-flops at 32 queues. The first synthesis at 32 queues (run R01) was far
-above that, so we took 24, the nearest setting that the requirements accept,
-and corrected the plan to the count of the synthesized netlist below. No
-function was cut or added to move the count towards the estimate.
+above that, so we took 24, the nearest setting that the requirements accept.
+The planned size is the count of the synthesized netlist below, and no
+function was cut or added to move it towards the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -355,12 +355,12 @@ function was cut or added to move the count towards the estimate.
      - 32
    * - instances
      - about 50,000
-     - about 87,000 (86,848 at synthesis)
-     - about 104,500 (104,492 at synthesis)
+     - about 90,700 (90,718 at synthesis)
+     - about 114,800 (114,783 at synthesis)
    * - registers
      - about 13,000
-     - 16,397
-     - 18,885
+     - 16,565
+     - 19,109
    * - clock gates
      - 
      - 214
@@ -370,25 +370,24 @@ function was cut or added to move the count towards the estimate.
      - 20
      - 20
 
-The figures of ``eqs`` come from ``make synth`` at commit ``df0aea5``, the last
+The figures of ``eqs`` come from ``make synth`` at commit ``508a717``, the last
 change to ``rtl/``, ``flow/synth.mk`` and ``tools/synth.tcl``, and are counted
 in ``build/synth/eqs_top.v`` by ``scripts/size_by_unit.py``. Those of
-``eqs32`` come from the first synthesis of the frozen RTL at 32 queues
-(``make LEVEL=eqs32 synth``), counted by the same script in
-``build/eqs32/synth/eqs_top.v``.
+``eqs32`` come from ``make LEVEL=eqs32 synth`` at the same commit, counted by
+the same script in ``build/eqs32/synth/eqs_top.v``.
 
 One size rule holds for both levels (review row DR-18). The ``cells`` setting
 of the sign-off limits is 100,000, twice the estimate of about 50,000 at 32
 queues, and the sign-off size check holds the synthesized cells to 1.5 times
 the setting, 150,000. Both planned sizes lie below that, so no limit changes
-for ``eqs32``. The check passes on the first synthesis of ``eqs32`` with
-103,862 cells, buffers and ties aside.
+for ``eqs32``. The check passes on the netlist of ``eqs32`` with 113,753
+cells, buffers and ties aside.
 
 Count by unit
 ~~~~~~~~~~~~~
 
 Synthesis keeps the hierarchical names of registers, clock gates and macros
-(``u_qmgr.g_queue[3].tail[5]``, for example), but the 70,217 gates get
+(``u_qmgr.g_queue[3].tail[5]``, for example), but the 73,919 gates get
 generated names. The script therefore gives every gate to the unit whose
 registers, clock gates or macros it feeds. A gate that feeds several units
 goes to the one among them that also drives it, and a gate that feeds only
@@ -409,77 +408,77 @@ inverters driven by a register, which the table counts among the instances.
      - QN inverters
      - share
    * - writer and class mapper
-     - 12,778
-     - 3,071
+     - 12,945
+     - 3,143
      - 3
      - 0
-     - 2,319
-     - 14.7%
+     - 1,884
+     - 14.3%
    * - buffer
-     - 3,883
+     - 3,871
      - 1,208
      - 8
      - 20
-     - 666
-     - 4.5%
+     - 667
+     - 4.3%
    * - queue manager
-     - 28,510
+     - 28,707
      - 5,725
      - 0
      - 0
-     - 3,115
-     - 32.8%
+     - 2,433
+     - 31.6%
    * - scheduler
-     - 19,153
-     - 1,492
+     - 24,171
+     - 1,588
      - 0
      - 0
-     - 1,069
-     - 22.1%
+     - 1,104
+     - 26.6%
    * - shapers
-     - 6,225
+     - 6,020
      - 624
      - 0
      - 0
-     - 716
-     - 7.2%
+     - 713
+     - 6.6%
    * - hub, shared
-     - 5,641
+     - 4,466
      - 0
      - 0
      - 0
      - 0
-     - 6.5%
+     - 4.9%
    * - reader
-     - 2,001
+     - 1,996
      - 705
      - 1
      - 0
-     - 1,220
-     - 2.3%
+     - 1,214
+     - 2.2%
    * - configuration
-     - 6,218
+     - 6,105
      - 2,416
      - 202
      - 0
-     - 258
-     - 7.2%
+     - 309
+     - 6.7%
    * - pass-through
      - 2,304
      - 1,152
      - 0
      - 0
      - 1,152
-     - 2.7%
+     - 2.5%
    * - reset synchronizers
-     - 36
+     - 28
      - 4
      - 0
      - 0
      - 3
      - 0.0%
    * - buffer and queue manager, shared
-     - 82
+     - 88
      - 0
      - 0
      - 0
@@ -493,18 +492,18 @@ inverters driven by a register, which the table counts among the instances.
      - 0
      - 0.0%
    * - hub in all
-     - 59,529
-     - 7,841
+     - 63,364
+     - 7,937
      - 0
      - 0
-     - 4,900
-     - 68.5%
+     - 4,250
+     - 69.8%
    * - total
-     - 86,848
-     - 16,397
+     - 90,718
+     - 16,565
      - 214
      - 20
-     - 10,518
+     - 9,479
      - 100%
 
 A gate between two units can sit in the RTL of either, and the rule above
@@ -522,7 +521,7 @@ figures below come from that list.
 Departures from the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hub holds about 59,500 instances, more than the whole block was estimated
+The hub holds about 63,400 instances, more than the whole block was estimated
 at. Every value that the grant changes is formed from registers for both
 outcomes, so the grant loop only selects, and the review added state to the
 queue manager and scheduler that Ooty-EQS architecture (section Units) did not
@@ -533,34 +532,37 @@ give them.
   slot counts, and about 6,100 gates load its slots from the enqueue or the
   arrival register. The head metadata copy (432 registers) and ``head_ready``
   are loaded from the next head for a pop or for no pop, both formed every
-  cycle, which takes about 3,300 gates. The link write buffer of 8 entries
+  cycle, which takes about 3,100 gates. The link write buffer of 8 entries
   per bank is 1,248 registers and about 4,900 gates of compare, shift and
   hit select. The per-queue tail and complete packet counts add 504 registers
-  and about 2,200 gates. The cell register's 30-bit select from 24 heads
-  takes about 2,200 gates.
+  and about 2,300 gates. The cell register, a 30-bit select from 24 heads
+  with the queue and valid bit beside it, takes about 2,300 gates.
 - Scheduler. The credit margins of every queue are registered for both
-  outcomes of the pop (480 registers), and the 16-way credit select and the
-  subtractions behind them take about 8,000 gates, the largest single item in
-  the block. Each queue deficit forms its charged, raised and raised-and-charged
-  values every cycle, about 3,900 gates for 408 registers, and the group
+  outcomes of the pop (480 registers). The 16-way credit selects and the
+  subtractions behind them, with the 8-bit select and compare for a next
+  packet on another VL, take about 10,400 gates, the largest single item in the
+  block. Each queue deficit forms its charged, raised and raised-and-charged
+  values every cycle, about 3,800 gates for 408 registers, and the group
   deficits add about 900. The VL claims of review row DR-11 (claim flags,
-  owners and blocked bits, 64 registers) take about 2,300 gates. The packet
-  lock takes about 1,900 and the pending charges of the last grant about
-  1,800.
+  owners, blocked bits and the registered head VLs that their ranking reads,
+  160 registers) take about 5,000 gates. The packet lock takes about 1,800
+  and the pending charges of the last grant about 1,700.
 - Shapers. Each bucket forms the refilled, clamped and charged token counts
   side by side in 26 bits, so the grant picks one of two finished values.
-  That is four adders per queue, about 6,300 gates for 624 registers.
-- Hub, shared. These 5,641 gates are the arbitration itself: eligibility,
+  That is four adders per queue, about 6,000 gates for 624 registers.
+- Hub, shared. These 4,466 gates are the arbitration itself: eligibility,
   the strict levels, the ETS groups and the first-queue prefix networks,
   whose grant drives the pops of the queue manager, the charge of the shapers
   and the scheduler's own state.
 - Writer and class mapper. The skid buffer of two cells and the input
-  register are 1,644 registers, as planned. The free bitmaps are 1,024
+  register are 1,636 registers, as planned. The free bitmaps are 1,024
   registers, and the 256-bit lowest-free search of each bank with its
-  candidate row takes about 5,300 gates. The per-priority cell limits of
+  candidate row takes about 4,800 gates. The per-priority cell limits of
   review row DR-15 (occupancy, room and ``in_stop``, 192 registers) take
-  about 1,500 gates, because both outcomes of an add are formed from
-  registers there too.
+  about 2,100 gates, because both outcomes of an add are formed from
+  registers there too. The priority that each queue's cells are counted
+  under (72 registers) and the priorities of popped cells on their way to
+  the free (16 registers) add about 450.
 - Buffer and reader. The slice write, read and address registers (1,208) and
   the egress registers (545) are as planned. The 4:1 bank select is about
   1,050 gates.
@@ -571,7 +573,7 @@ give them.
 - Pass-through. The two stages are 1,152 registers, as planned, and 1,152
   inverters.
 
-Across all units, 10,518 instances (12%) are inverters on register outputs.
+Across all units, 9,479 instances (10%) are inverters on register outputs.
 Synthesis may use only flip-flops with an inverted output (``DFFHQNx1`` to
 ``DFFHQNx3``, since the scan flip-flops that replace them after the
 floorplan have no other kind), and it keeps every register at its RTL
@@ -582,9 +584,11 @@ scan outputs, which scan stitching reconnects.
 Count by unit at 32 queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same script on the first synthesis of ``eqs32`` gives the counts below,
-beside those of ``eqs``. The units that hold per-queue state grow by a quarter
-to a third, and the others stay within a few dozen instances.
+The same script on the netlist of ``eqs32`` gives the counts below, beside
+those of ``eqs``. The queue manager, scheduler, shapers and configuration
+hold per-queue state and grow by 28% to 43%, and the hub's shared
+arbitration by 56%. The writer grows by 301 instances with its per-queue
+counted priority, and the other units stay within ten instances.
 
 .. list-table::
    :header-rows: 1
@@ -595,43 +599,43 @@ to a third, and the others stay within a few dozen instances.
      - registers, ``eqs``
      - registers, ``eqs32``
    * - writer and class mapper
-     - 12,778
-     - 12,715
-     - 3,071
-     - 3,071
+     - 12,945
+     - 13,246
+     - 3,143
+     - 3,167
    * - buffer
-     - 3,883
-     - 3,845
+     - 3,871
+     - 3,863
      - 1,208
      - 1,208
    * - queue manager
-     - 28,510
-     - 36,355
+     - 28,707
+     - 36,761
      - 5,725
      - 7,189
    * - scheduler
-     - 19,153
-     - 24,274
-     - 1,492
-     - 1,844
+     - 24,171
+     - 32,749
+     - 1,588
+     - 1,972
    * - shapers
-     - 6,225
-     - 8,496
+     - 6,020
+     - 8,585
      - 624
      - 832
    * - hub, shared
-     - 5,641
-     - 6,602
+     - 4,466
+     - 6,978
      - 0
      - 0
    * - reader
-     - 2,001
-     - 2,000
+     - 1,996
+     - 1,998
      - 705
      - 705
    * - configuration
-     - 6,218
-     - 7,774
+     - 6,105
+     - 8,160
      - 2,416
      - 2,880
    * - pass-through
@@ -640,13 +644,13 @@ to a third, and the others stay within a few dozen instances.
      - 1,152
      - 1,152
    * - reset synchronizers
-     - 36
-     - 40
+     - 28
+     - 32
      - 4
      - 4
    * - buffer and queue manager, shared
-     - 82
-     - 70
+     - 88
+     - 90
      - 0
      - 0
    * - top level
@@ -655,19 +659,19 @@ to a third, and the others stay within a few dozen instances.
      - 0
      - 0
    * - hub in all
-     - 59,529
-     - 75,727
-     - 7,841
-     - 9,865
+     - 63,364
+     - 85,073
+     - 7,937
+     - 9,993
    * - total
-     - 86,848
-     - 104,492
-     - 16,397
-     - 18,885
+     - 90,718
+     - 114,783
+     - 16,565
+     - 19,109
 
-The hub takes 72.5% of the instances of ``eqs32`` against 68.5% at 24 queues.
+The hub takes 74.1% of the instances of ``eqs32`` against 69.8% at 24 queues.
 The clock gates grow from 214 to 246 with the per-queue configuration
-registers, and the QN inverters from 10,518 to 12,430.
+registers, and the QN inverters from 9,479 to 10,930.
 
 Floorplan
 ---------
