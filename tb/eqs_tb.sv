@@ -2082,6 +2082,7 @@ module eqs_tb;
 
       for (int variant = 0; variant < 3; variant++)
         test_claim_per_vl(variant);
+      test_claim_blocks();
       test_vl_credit();
     endtask
 
@@ -2137,6 +2138,115 @@ module eqs_tb;
         manual_returns.push_back('{0, 1});
       manual_returns.push_back('{1, 5});
       wait_drained(2000);
+      check_status_registers();
+    endtask
+
+    // Claims between blocks of eight queues. Competitors in different blocks
+    // become credit-blocked on four VLs in one cycle, at the end of a pause,
+    // with no credit anywhere. Rank is decided by class across blocks on VL 2,
+    // by queue id at a class tie across blocks on VLs 6 and 11, and inside the
+    // top block on VL 1, where no lower block has a competitor. Each VL then
+    // gets one block every 32 cycles. Its packets must leave in the order of
+    // rank, each as soon as the blocks returned cover it, because the claim
+    // passes to the next in rank once the claimant is granted. Packets shrink
+    // down the rank, so a missing claim lets a lower queue leave first. The
+    // step leaves room for the claimant's grant, behind up to three packets
+    // of other VLs, and for the claim to move on before the next block.
+    task test_claim_blocks();
+      int top;
+      int vls[4];
+      int rank[4][4];                 // queues on each VL, highest rank first, -1 for none
+      int cells[4][4];
+      int row_of[64];
+      int returned[4];
+      int total[4];
+      bit failed[4];
+
+      top = num_queues - 8;
+      vls = '{2, 6, 11, 1};
+      rank[0] = '{top + 2, 3, 10, 5};                 // strict 1, ETS 5, ETS 5, ETS 2
+      rank[1] = '{9, num_queues - 12, top + 5, -1};   // ETS 0
+      rank[2] = '{14, top + 7, 6, -1};                // strict 4, strict 4, strict 2
+      rank[3] = '{top + 3, top + 6, -1, -1};          // ETS 0
+      fresh_core(100000, 1);
+      src_offer_pct = 100;
+      pause_drive = 8'hff;
+
+      // classes
+      set_qcfg(top + 2, 1, 1, 1, (top + 2) % 8, 0);
+      set_qcfg(3, 1, 0, 5, 3, 0);
+      set_qcfg(10, 1, 0, 5, 2, 0);
+      set_qcfg(5, 1, 0, 2, 5, 0);
+      set_qcfg(14, 1, 1, 4, 6, 0);
+      set_qcfg(top + 7, 1, 1, 4, 7, 0);
+      set_qcfg(6, 1, 1, 2, 6, 0);
+
+      // one packet per competitor
+      for (int q = 0; q < 64; q++)
+        row_of[q] = -1;
+      for (int row = 0; row < 4; row++) begin
+        total[row] = 0;
+        returned[row] = 0;
+        failed[row] = 0;
+        for (int p = 0; p < 4; p++) begin
+          cells[row][p] = p < 2 ? 3 - p : 1;
+          if (rank[row][p] >= 0) begin
+            row_of[rank[row][p]] = row;
+            total[row] += cells[row][p];
+            void'(push_packet(rank[row][p], cells[row][p] * 64 - $urandom_range(63, 0), vls[row]));
+          end
+        end
+      end
+      wait_source_empty(1000);
+      wait_cycles(20);
+
+      // all blocked at once
+      grant_trace_queue.delete();
+      grant_trace_cycle.delete();
+      grant_trace_on = 1;
+      pause_drive = 8'h00;
+      wait_cycles(40);
+
+      // one block per VL and step
+      for (int step = 0; step < 8; step++) begin
+        for (int row = 0; row < 4; row++)
+          if (returned[row] < total[row]) begin
+            manual_returns.push_back('{vls[row], 1});
+            returned[row]++;
+          end
+        wait_cycles(32);
+
+        for (int row = 0; row < 4; row++) begin
+          string sent;
+          string expected;
+          int covered;
+          sent = "";
+          expected = "";
+          covered = 0;
+          for (int p = 0; p < 4 && rank[row][p] >= 0; p++) begin
+            covered += cells[row][p];
+            if (covered <= returned[row])
+              expected = {expected, $sformatf(" %0d", rank[row][p])};
+          end
+          foreach (grant_trace_queue[i])
+            if (row_of[grant_trace_queue[i]] == row)
+              sent = {sent, $sformatf(" %0d", grant_trace_queue[i])};
+          if (sent != expected && !failed[row]) begin
+            fail($sformatf("claims between blocks, VL %0d: after %0d blocks the grants were [%s ], expected [%s ]",
+                           vls[row], returned[row], sent, expected));
+            failed[row] = 1;
+          end
+        end
+      end
+      grant_trace_on = 0;
+      foreach (grant_trace_queue[i])
+        if (row_of[grant_trace_queue[i]] >= 0)
+          $display("claims between blocks: queue %0d granted on VL %0d at cycle %0d", grant_trace_queue[i],
+                   vls[row_of[grant_trace_queue[i]]], grant_trace_cycle[i]);
+
+      wait_drained(2000);
+      for (int row = 0; row < 4; row++)
+        apb_expect(credit_addr(vls[row]), 0, $sformatf("CREDIT[%0d] after the claims between blocks", vls[row]));
       check_status_registers();
     endtask
 
