@@ -1,5 +1,8 @@
 # FLOORPLAN
-set hub_fill 0.7                 ;# cell density that the hub region is sized for
+# The per-VL claim ranking made the hub denser in wires. Sized for 0.70, its
+# global route ended with 118 tracks of overflow spread over the hub; sized
+# for 0.65, with 40 and the same setup slack.
+set hub_fill 0.65                ;# cell density that the hub region is sized for
 
 # DETAILED ROUTE
 # Detailed routing starts only from a global route whose overflow is a few
