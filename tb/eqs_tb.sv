@@ -2524,6 +2524,7 @@ module eqs_tb;
       check_status_registers();
 
       test_prio_move();
+      test_prio_every_queue();
       test_stop_timing();
       test_stop_window();
       test_stop_release();
@@ -2648,6 +2649,70 @@ module eqs_tb;
       wait_drained(2000, 0);
       set_qcfg(14, 1, 0, 0, 6, 0);
       wait_drained(2000);
+      check_status_registers();
+    endtask
+
+    task expect_stop(logic [7:0] expected, string what);
+      if (in_stop !== expected)
+        fail($sformatf("%s: in_stop 0x%02x, expected 0x%02x", what, in_stop, expected));
+    endtask
+
+    // Counted priority of every queue. With every PRIO_LIMIT at 4 + 143,
+    // in_stop[p] is 1 while priority p holds four cells or more. Each queue
+    // takes PRIO old while empty and counts its next packet under it at once.
+    // It then moves to PRIO new while it holds cells, and a further packet
+    // still counts under old while the pause bit of new holds the queue.
+    // Once it has drained, neither priority holds a cell, and its next packet
+    // counts under new.
+    task test_prio_every_queue();
+      int cells;
+      cells = 4;
+      fresh_core(2048);
+      src_offer_pct = 100;
+      for (int p = 0; p < 8; p++)
+        apb_write(limit_addr(p), cells + MAX_CELLS - 1);
+
+      for (int q = 0; q < num_queues; q++) begin
+        int old_prio;
+        int new_prio;
+        old_prio = (q + 1) % 8;
+        new_prio = (old_prio + 1 + (q / 8 + 3) % 7) % 8;
+
+        // PRIO changed while empty
+        pause_drive = 8'hff;
+        set_qcfg(q, 1, 0, 0, old_prio, 0);
+        void'(push_packet(q, cells * 64 - $urandom_range(63, 0)));
+        wait_source_empty(1000);
+        wait_cycles(16);
+        expect_stop(8'(1 << old_prio), $sformatf("queue %0d given PRIO %0d while empty, %0d cells", q, old_prio, cells));
+
+        // PRIO changed while holding cells
+        set_qcfg(q, 1, 0, 0, new_prio, 0);
+        wait_cycles(8);
+        expect_stop(8'(1 << old_prio), $sformatf("queue %0d moved from PRIO %0d to %0d with %0d cells", q, old_prio, new_prio, cells));
+
+        // new packet under the former priority
+        idle_mask_queue = q;
+        pause_drive = 8'(1 << new_prio);
+        void'(push_packet(q, cells * 64 - $urandom_range(63, 0)));
+        wait_source_empty(1000);
+        wait_cycles(16);
+        expect_stop(8'(1 << old_prio), $sformatf("queue %0d moved from PRIO %0d to %0d with %0d cells, then given %0d more", q, old_prio, new_prio, cells, cells));
+        idle_mask_queue = -1;
+
+        // drained, then counted under the new priority
+        pause_drive = 8'h00;
+        wait_drained(2000);
+        expect_stop(8'h00, $sformatf("queue %0d drained after its move from PRIO %0d to %0d", q, old_prio, new_prio));
+        pause_drive = 8'hff;
+        void'(push_packet(q, cells * 64 - $urandom_range(63, 0)));
+        wait_source_empty(1000);
+        wait_cycles(16);
+        expect_stop(8'(1 << new_prio), $sformatf("queue %0d drained after its move from PRIO %0d to %0d, then given %0d cells", q, old_prio, new_prio, cells));
+        pause_drive = 8'h00;
+        wait_drained(2000);
+        expect_stop(8'h00, $sformatf("queue %0d drained under PRIO %0d", q, new_prio));
+      end
       check_status_registers();
     endtask
 
