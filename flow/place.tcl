@@ -40,6 +40,7 @@ if {$link_x1 eq ""} {
 }
 set entry_box [lmap value [list $corridor_x0 [$fence_lo yMax] $link_x1 [$fence_hi yMin]] {expr {double($value) / $dbu}}]
 set entry_blockage [create_blockage -region $entry_box -max_density 50]
+set relief_boxes [list $entry_box]
 
 # LINK MACRO PINS
 # The link macros stand back to back in the hub, each with its pins on one
@@ -68,7 +69,8 @@ foreach inst [$block getInsts] {
   } else {
     set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + 4 * $dbu}] [$box yMax]]
   }
-  lappend pin_blockages [create_blockage -region [lmap value $strip {expr {double($value) / $dbu}}] -max_density 50]
+  lappend relief_boxes [lmap value $strip {expr {double($value) / $dbu}}]
+  lappend pin_blockages [create_blockage -region [lindex $relief_boxes end] -max_density 50]
 }
 if {[llength $pin_blockages] != 4} {
   error "found [llength $pin_blockages] link macros, not 4"
@@ -124,6 +126,26 @@ repair_timing -setup -setup_margin 0
 join_regions
 detailed_placement
 improve_placement
+
+# SECOND SPREAD
+# A level may place again from here, with the repaired netlist and the same
+# half-density boxes, and repair once more. The setup repair adds its cells
+# where the paths stand, so the scheduler's area ends well above the target
+# density that placement held.
+if {[info exists spread_after_repair] && $spread_after_repair} {
+  set relief_blockages [lmap box $relief_boxes {create_blockage -region $box -max_density 50}]
+  global_placement -incremental -timing_driven -routability_driven -density $density
+  foreach blockage $relief_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  join_regions
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+  join_regions
+  detailed_placement
+  improve_placement
+}
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

@@ -1,13 +1,20 @@
 # FLOORPLAN
-# The hub region is sized as for eqs. Sized for 0.65, it grew from 169 to
-# 180 um of the corridor's height and global route fell from 134 to 95 tracks
-# of overflow, but the longer wires left the placement 100 ps short (queue
-# tails of the queue manager) and 11 clock pins over 60 ps of slew.
+# The hub region is sized for a fill of 0.70. Sized for 0.65, as in eqs, the
+# longer wires cost setup slack and global route still ended with 231 tracks
+# of overflow, against 166 at 0.70.
 set hub_fill 0.7                 ;# cell density that the hub region is sized for
 
+# PLACEMENT
+# The setup repair of the grant loop adds its cells where the paths stand, in
+# the scheduler's part of the hub, and left the first placement 44 ps short
+# at SS with 235 tracks of overflow at global route. Placement runs again
+# after that repair, with the same half-density boxes, and the repair once
+# more: +16.2 ps placed and 166 tracks.
+set spread_after_repair 1
+
 # DETAILED ROUTE
-# At 32 queues the hub holds 75,000 cells against 59,000, and global route
-# ends with 134 tracks of overflow, each one track over on a single gcell
-# edge: at both edges of link macro 3 and in the hub's south-west. A trial
-# detailed route from that global route ended with no router marker.
-set overflow_limit 150
+# At 32 queues global route ends with 166 tracks of overflow (168 after the
+# first pass), one or two tracks over on single gcell edges, most of them in
+# the hub's north-west. Detailed routing from that global route ends with no
+# router marker.
+set overflow_limit 200
