@@ -12,7 +12,7 @@ is in the interface note, and the design itself in the plan.
 Outline and placement
 ---------------------
 
-The die is 345.006 x 216.000 um, with its origin at the lower left corner, and
+The die is 346.518 x 218.160 um, with its origin at the lower left corner, and
 the abstract's outline is the die. The block's rows and cells stay 2.16 um
 inside every edge, where only the pins reach the outline. Every copy is placed
 unrotated and unmirrored (orientation N), because the pin sides and the
@@ -99,17 +99,18 @@ joined by vias. Its M9 straps are the supply pins:
    * - ``VSS``
      - 4.86 + 5.4 k, k = 0 to 62
      - 1.6 um
-     - 2.151 to 213.849 um
+     - 2.151 to 216.260 um
    * - ``VDD``
      - 7.56 + 5.4 k, k = 0 to 62
      - 1.6 um
-     - 2.151 to 213.849 um
+     - 2.151 to 216.009 um
 
 ASAP7 has no metal above M9, so the top's grid meets the block on M9 itself.
 The top runs M9 straps of the same nets, width and x over the whole column of
 copies. They overlap the block's pins, which joins them, and they bridge the
-4.3 um between the strap ends of stacked copies. The top feeds these straps
-from its bumps. Any other top M9 strap must stay off the block's outline.
+gaps between the strap ends of stacked copies (4.05 um on ``VSS`` and 4.30 um
+on ``VDD``). The top feeds these straps from its bumps. Any other top M9
+strap must stay off the block's outline.
 
 The static drop limit is 2.5% per rail from the bump to the cells, and the
 top's drop to the block's M9 pins and the block's own drop add. The block's own
@@ -271,7 +272,7 @@ The block has full scan in 16 chains, stitched by location after the first
 placement. Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``pclk``
 registers. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain
 ends on the first stage of a synchronizer. The chain lengths and end
-registers are in ``build/views/eqs_top_scan_chains.rpt`` (about 1,090
+registers are in ``build/views/eqs_top_scan_chains.rpt`` (1,099 or 1,100
 flip-flops in each ``clk`` chain and 72 in the ``pclk`` chain).
 
 - In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns,
@@ -370,19 +371,18 @@ and early clock to output, to ``build/views/eqs_top_CORNER_ports.rpt``. The
 check evaluates the model's tables at the same point (zero slews, and for
 outputs the 10 fF load plus the model's pin capacitance), applies the block's
 cell derate to clock to output, and requires every pair to agree within 2 ps.
-We chose 2 ps as follows.
+We derive 2 ps as follows.
 
-- Input setup and hold are read at the tables' first index point, where the
-  model holds the timer's own figure, printed to 0.01 ps. The largest input
-  difference is 0.01 ps at both corners.
+- Input setup and hold are read at the tables' first index point (zero slew
+  on both pins). On the layout of run R18 the largest input differences are
+  0.15 ps at SS (``in_sb[5]`` setup) and 0.48 ps at FF (``in_sb[1]`` setup).
 - Output tables hold the timer's figures at a few loads, some of them a factor
   of eight apart, and the check interpolates linearly between them. The delay
-  bends slightly over that span, which made the model up to 1.06 ps
-  pessimistic at SS and 0.60 ps at FF, later for late and earlier for early,
-  when the check was written. Twice the largest of these, rounded, is 2 ps.
-  On the released layout (run R11) the largest output differences are
-  1.14 ps at SS (``eg_data[42]``) and 0.58 ps at FF (``eg_data[208]``), so
-  the tolerance now stands less than twice the largest difference above it.
+  bends slightly over that span, so the model is a little pessimistic, later
+  for late and earlier for early. On the layout of run R18 the largest output
+  differences are 1.12 ps at SS (``eg_data[88]`` late) and 0.62 ps at FF
+  (``eg_data[412]`` late). Twice the largest, rounded to the picosecond, is
+  2 ps.
 - Every fault that the check is there to find is far larger: port drivers
   counted on one side only (11 to 14 ps on every output and up to 67 ps on
   inputs), the slow clock to output in the fast view (over 100 ps), a derate
@@ -412,17 +412,23 @@ must read the views of one level only.
      - ``eqs``
      - ``eqs32``
    * - die (um)
-     - 345.006 x 216.000
-     - 357.318 x 222.480
+     - 346.518 x 218.160
+     - 360.990 x 226.800
    * - ``thru_in`` and ``thru_out`` pin centres, x (um)
-     - 147.804 to 213.372
-     - 155.004 to 219.468
+     - 149.580 to 213.948
+     - 156.348 to 221.244
    * - M9 supply straps, ``VSS`` and ``VDD`` centres (um)
      - 4.86 + 5.4 k and 7.56 + 5.4 k, k = 0 to 62
-     - 4.86 + 5.4 k and 7.56 + 5.4 k, k = 0 to 64
+     - 4.86 + 5.4 k and 7.56 + 5.4 k, k = 0 to 65
    * - extent of the straps in y (um)
-     - 2.151 to 213.849
-     - 2.151 to 220.329
+     - 2.151 to 216.260 (``VSS``), 2.151 to 216.009 (``VDD``)
+     - 2.151 to 224.649 (both)
+   * - gap between strap ends of stacked copies (um)
+     - 4.05 (``VSS``), 4.30 (``VDD``)
+     - 4.30 (both)
+   * - flip-flops in each ``clk`` and the ``pclk`` scan chain
+     - 1,099 or 1,100, and 72
+     - 1,269 or 1,270, and 72
 
 Because the outline and the pass-through pins differ, copies of the two
 levels can't be stacked on each other: a column of ports uses one level

@@ -680,13 +680,12 @@ The floorplan follows the data flow. Ingress enters on the west edge, the
 buffer's four slice groups sit in two pairs with the pass-through corridor
 between them, the hub fills the corridor around the link macros, and egress
 leaves on the east edge. The flow derives every size below from the netlist
-when it runs, so the figures in this section are those of the synthesis of
-the frozen RTL at ``NUM_QUEUES`` = 24 (commit ``df0aea5``, 86,848 instances
-as in run R04) and of its floorplan and layout in run R10. The release run
-R11 rebuilt that layout from a clean clone bit for bit (the same final DEF,
-netlist and GDS), so R10's layout figures are the released layout's.
-Coordinates are in um from the die's lower left corner, and the core starts
-at 2.16 um in x and y.
+when it runs. The figures of ``eqs`` in this section come from the synthesis
+of commit ``508a717`` at ``NUM_QUEUES`` = 24 (90,718 instances) and from its
+floorplan and layout in run R18. Those of ``eqs32`` come from the same commit
+at 32 queues and its layout in run R19 (section Level eqs32). A figure of
+sign-off names the run that gave it. Coordinates are in um from the die's
+lower left corner, and the core starts at 2.16 um in x and y.
 
 Outline and core
 ~~~~~~~~~~~~~~~~
@@ -711,23 +710,25 @@ so the top macros' pins land on M4 tracks.
    * - item
      - value
    * - instances, registers (synthesis)
-     - 86,848, 16,397
+     - 90,718, 16,565
    * - cells with scan flip-flops
-     - 13,277.2 um2
+     - 13,824.6 um2
    * - taps
-     - 353.0 um2
+     - 355.9 um2
    * - macros
      - 23,876.2 um2
    * - core
-     - 340.686 x 211.680 um (72,116 um2)
+     - 342.198 x 213.840 um (73,176 um2)
    * - die
-     - 345.006 x 216.000 um (1.597:1)
+     - 346.518 x 218.160 um (75,596 um2, 1.588:1)
    * - utilization at the first placement
      - 52.01%
 
-The cell area is about 1.7 times the 7,700 um2 that Ooty-EQS architecture
+The cell area is about 1.8 times the 7,700 um2 that Ooty-EQS architecture
 (section Floorplan) estimated, so the core is larger than the 312 x 195 um
-planned there.
+planned there. The outline of this first placement is kept from then on, and
+``signoff/eqs.toml`` holds its die area (75,576 to 75,617 um2) as a goal
+beside the locked aspect ratio of 1.55 to 1.65.
 
 Macros and bands
 ~~~~~~~~~~~~~~~~
@@ -740,12 +741,12 @@ slice channel between them. A channel is 16.2 um wide, a 14 um row between two
 stand back to back with no row between them, at least two sites (0.108 um)
 apart, because macros snapped to the site grid alone came 10 to 20 nm apart
 and broke the spacing of wide M4. The bottom and top rows of macros leave a
-central band of 43.68 um across the core.
+central band of 45.84 um across the core.
 
 The corridor between slices 1 and 2 holds the four link macros in a row at the
 centre of the core height, as two mirrored pairs whose pins face a 16.2 um
 channel each (banks 0 and 1, banks 2 and 3). That row is 65.98 um wide
-(x = 147.74 to 213.72 um), which is the narrowest corridor. The corridor is
+(x = 148.50 to 214.48 um), which is the narrowest corridor. The corridor is
 made wider until the hub fits in it from 20% to 80% of the height, with at
 least one channel width left for the east band and two for the west band.
 Whatever width remains goes two thirds west, where the ingress registers,
@@ -765,17 +766,17 @@ registers.
      - 34.560 to 134.136 um
      - 2 x 49.788 um
    * - corridor
-     - 134.136 to 227.232 um
-     - 93.096 um
+     - 134.136 to 228.744 um
+     - 94.608 um
    * - slices 2 and 3
-     - 227.232 to 326.808 um
+     - 228.744 to 328.320 um
      - 2 x 49.788 um
    * - east band
-     - 326.808 to 342.846 um
+     - 328.320 to 344.358 um
      - 16.038 um
    * - core
-     - 2.160 to 342.846 um
-     - 340.686 um
+     - 2.160 to 344.358 um
+     - 342.198 um
 
 A slice is counted from the west edge of its left macro to that of the next
 group, so it holds two macros of 16.72 um, the channel and the gap between
@@ -798,7 +799,7 @@ obstructions are the kit's.
 The link macros' outputs for word bits 31:30 drive nothing, so the router
 gives their pins no wire, and a bare pin is narrower than the M4 minimum
 width. Before detailed routing each unused macro output gets an M4 stub of
-72 nm out of the macro along its track (8 stubs in run R10).
+72 nm out of the macro along its track (8 stubs in run R18).
 
 Hub
 ~~~
@@ -809,36 +810,40 @@ whose outputs reach only those registers or the link macros' inputs. Gates that
 also feed other units stay free. The hub region holds these cells and is an
 inclusive region, so other cells may also use its rows.
 
-The region is sized for a cell density of 0.7 around the link macros and the
-two fences. The hub of run R10 is about twice the 4,300 um2 of cells assumed
-in the design review (row DR-9):
+The region is sized for a cell density of 0.65 around the link macros and
+the two fences (``hub_fill`` in ``flow/levels/eqs.tcl``). The per-VL claim
+ranking adds many wires for its few cells, so the hub needs more room than its
+cell area alone would ask. Sized for 0.70, the same netlist left 118 tracks of
+global route overflow spread over the hub, and sized for 0.65 it leaves 40 at
+the same setup slack (run R18). The hub of run R18 is about twice the
+4,300 um2 of cells assumed in the design review (row DR-9):
 
 .. list-table::
    :header-rows: 1
 
-   * - stage (run R10)
+   * - stage (run R18)
      - hub cells
      - cell area
    * - floorplan, from the netlist
-     - 59,453
-     - 8,406 um2
+     - 63,001
+     - 8,876.0 um2
    * - placed
-     - 64,628
-     - 8,931.7 um2
+     - 69,862
+     - 9,522.3 um2
    * - final, cells in the region's boxes
-     - 67,351
-     - 9,236.9 um2
+     - 72,810
+     - 9,865.5 um2
 
 A corridor that held it from 20% to 80% of the height would leave the west and
-east bands less than their minimum, so the corridor stops at 93.10 um and the
-region grows taller instead. It runs from y = 29.16 to 186.84 um, 13% to 87% of
+east bands less than their minimum, so the corridor stops at 94.61 um and the
+region grows taller instead. It runs from y = 22.95 to 195.21 um, 10% to 90% of
 the core height, and does not spread into the central band beside the
 corridor, which carries the read data from the slice channels to the east
-band. Its density at the floorplan is 0.70. The queue count is already at 24,
+band. Its density at the floorplan is 0.65. The queue count is already at 24,
 the lowest that the requirements accept, so the taller region stays.
 
 The corridor's traffic from the slices enters west of link macro 0, where
-the link macros block M1 to M4 and a gap of only 13.6 um is left (run R10).
+the link macros block M1 to M4 and a gap of only 14.4 um is left (run R18).
 During timing-driven placement the cells between the two fences, from the
 corridor's west edge to link macro 1, are held to half density by a soft
 blockage, which cut global-route overflow from 5,785 to 1,449 tracks (run
@@ -850,7 +855,7 @@ overflow from 141 to 61 tracks, and the strips to 50 to 58. All these
 blockages are removed before detailed placement.
 
 Placement buffers every port that switches with a ``BUFx2_ASAP7_75t_L`` and
-marks the buffers and their port nets dont_touch (2,383 buffers in run R10).
+marks the buffers and their port nets dont_touch (2,382 buffers in run R18).
 Without that, a setup repair rebuilt the logic behind two input ports in run
 R08 and took their buffers away.
 
@@ -860,14 +865,14 @@ Pass-through
 ``u_thru_lo`` and ``u_thru_hi`` are fenced in bands across the corridor, one
 keep-out in from its sides, centred at one and two thirds of the core height.
 Each band is sized for its 576 registers at a density of 0.5, which gives
-91.09 x 4.86 um in run R10, at y = 70.20 to 75.06 um and 140.94 to 145.80 um,
-from x = 135.14 to 226.23 um.
+92.60 x 4.59 um in run R18, at y = 71.01 to 75.60 um and 142.56 to 147.15 um,
+from x = 135.14 to 227.74 um.
 
 ``thru_in[i]`` is on the south edge and ``thru_out[i]`` on the north edge at the
 same x, so stacked copies of the block abut. The pins use every second M5 track
 (0.096 um) and skip the tracks within one pitch of the grid's M5 straps. The
-576 pins take the middle of the corridor, x = 147.804 to 213.372 um in run
-R10, at a mean pitch of 0.114 um.
+576 pins take the middle of the corridor, x = 149.580 to 213.948 um in run
+R18, at a mean pitch of 0.112 um.
 
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1030,11 +1035,11 @@ them it had 26 ps (run R07).
 Global routing holds back 25% of M2 and M3, where the cells' pins are, and 15%
 of M4 to M7. Detailed routing may start from a global route with up to 100
 tracks of overflow. What remains is one track over on single gcell edges, at
-the link macros' pin edges and in the hub's north-west, which neither a
-taller hub region nor more rounds of congestion repair removed, and which the
-detailed router clears. In run R10 global routing ended with 45 tracks (48
-after its first pass), and detailed routing with no marker. The kit's
-technology LEF has no antenna rules, so no diodes are inserted.
+the link macros' edges and in the hub north of them (y = 155 to 168 um), which
+neither a taller hub region nor more rounds of congestion repair removed, and
+which the detailed router clears. In run R18 global routing ended with 40
+tracks (51 after its first pass), and detailed routing with no marker. The
+kit's technology LEF has no antenna rules, so no diodes are inserted.
 
 ECO stage
 ~~~~~~~~~
@@ -1047,7 +1052,7 @@ rows:
 - hold is not repaired again, because the routed repair's 10 ps covers these
   few changes, and a hold repair in this stage padded 2,407 endpoints that
   already met the margin (run R09);
-- legalization moves only the new and resized cells (14 in run R10);
+- legalization moves only the new and resized cells (18 in run R18);
 - the rows are filled with decap cells, the widest that fits first, and with
   fillers for the odd gaps that the decap widths leave;
 - a last detailed route draws around the decap cells' M1.
@@ -1058,18 +1063,18 @@ threshold voltage.
 .. list-table::
    :header-rows: 1
 
-   * - instances of the final layout (run R10)
+   * - instances of the final layout (run R18)
      - count
    * - cells and macros
-     - 108,367
+     - 114,097
    * - taps
-     - 12,104
+     - 12,204
    * - decap cells
-     - 109,220
+     - 113,547
    * - fillers
-     - 43,222
+     - 48,695
    * - all
-     - 272,913
+     - 288,543
 
 Scan
 ~~~~
@@ -1083,30 +1088,33 @@ curve over the die and cut into pieces of equal length. Chains 0 to 14 hold the
 ``scan_in[i]`` to ``scan_out[i]``, which a buffer drives from the last
 flip-flop. No chain ends on the first stage of a synchronizer, that is on a
 register whose D comes from ``rst_n``, ``presetn`` or a register of the other
-clock. In run R10 the ``clk`` chains hold 1,088 or 1,089 flip-flops and the
+clock. In run R18 the ``clk`` chains hold 1,099 or 1,100 flip-flops and the
+``pclk`` chain 72. At 32 queues (run R19) they hold 1,269 or 1,270, and the
 ``pclk`` chain 72.
 
 Level ``eqs32``
 ---------------
 
-``eqs32`` is the frozen RTL at ``NUM_QUEUES`` = 32, selected by its design
+``eqs32`` is the same RTL at ``NUM_QUEUES`` = 32, selected by its design
 description (``designs/eqs32.json``) and built by ``make LEVEL=eqs32`` into
 ``build/eqs32``. The floorplan script sizes it from its own netlist by the
-rules of section Floorplan. Run R12 (first placement of eqs32) gives the
-outline and regions below, beside those of ``eqs``.
+rules of section Floorplan, and its settings are in ``flow/levels/eqs32.tcl``.
+Its figures come from run R19, the layout of the synthesis of commit
+``508a717`` at 32 queues (114,783 instances), beside those of ``eqs`` from
+run R18.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ``eqs``
-     - ``eqs32`` (run R12)
+     - ``eqs`` (run R18)
+     - ``eqs32`` (run R19)
    * - die
-     - 345.006 x 216.000 um (74,521 um2, 1.597:1)
-     - 357.318 x 222.480 um (79,496 um2, 1.606:1)
+     - 346.518 x 218.160 um (75,596 um2, 1.588:1)
+     - 360.990 x 226.800 um (81,873 um2, 1.592:1)
    * - core
-     - 340.686 x 211.680 um
-     - 352.998 x 218.160 um
+     - 342.198 x 213.840 um
+     - 356.670 x 222.480 um
    * - utilization at the first placement
      - 52.01%
      - 52.00%
@@ -1114,72 +1122,122 @@ outline and regions below, beside those of ``eqs``.
      - 32.40 um, 16.04 um
      - 32.40 um, 16.04 um
    * - corridor
-     - x = 134.136 to 227.232 um (93.1 um)
-     - x = 134.136 to 239.544 um (105.4 um)
+     - x = 134.136 to 228.744 um (94.6 um)
+     - x = 134.136 to 243.216 um (109.1 um)
    * - central band
-     - 43.68 um
-     - 50.16 um
+     - 45.84 um
+     - 54.48 um
    * - hub region
-     - x = 134.14 to 227.23, y = 29.16 to 186.84 um
-     - x = 134.14 to 239.54, y = 26.73 to 195.75 um
+     - x = 134.14 to 228.74, y = 22.95 to 195.21 um
+     - x = 134.14 to 243.22, y = 24.30 to 202.50 um
    * - hub at the floorplan
-     - 59,453 cells, 8,406 um2, density 0.70
-     - 75,080 cells, 10,622.8 um2, density 0.70
+     - 63,001 cells, 8,876.0 um2, density 0.65
+     - 84,969 cells, 11,731.5 um2, density 0.70
+   * - hub after placement
+     - 69,862 cells, 9,522.3 um2
+     - 93,432 cells, 12,466.3 um2
    * - pass-through fences
-     - y = 70.20 to 75.06 and 140.94 to 145.80 um
-     - y = 72.63 to 76.95 and 145.53 to 149.85 um
-   * - pass-through pin pitch
-     - 0.114 um
-     - 0.112 um
+     - y = 71.01 to 75.60 and 142.56 to 147.15 um
+     - y = 74.25 to 78.30 and 148.50 to 152.55 um
+   * - pass-through pins
+     - x = 149.580 to 213.948 um, pitch 0.112 um
+     - x = 156.348 to 221.244 um, pitch 0.113 um
+   * - placements
+     - one
+     - two
+   * - global route overflow (first pass)
+     - 40 tracks (51)
+     - 166 tracks (168)
+   * - overflow that detailed routing may start from
+     - 100 tracks
+     - 200 tracks
 
 The hub fits in the corridor at a density of 0.70 and takes no room in the
 central band (review row DR-19). The central band is the core height less two
-macro rows of 84 um (review row DR-21). The outline is fixed at this first
-placement and kept from then on, and its die area (79,475 to 79,515 um2)
-stands as a goal in ``signoff/eqs32.toml``. Global route of this placement
-ends with 134 tracks of overflow, and detailed routing with no router marker
-(run record R12), so the level's settings let detailed routing start from up
-to 150 tracks.
+macro rows of 84 um (review row DR-21). The outline of the first placement is
+kept from then on, and its die area (81,852 to 81,893 um2) stands as a goal in
+``signoff/eqs32.toml`` beside the locked aspect ratio of 1.55 to 1.65.
 
-Placed timing at SS, against ``eqs`` at placement in its release build:
+At 32 queues the setup repair after the first placement adds its cells where
+the grant paths stand, in the scheduler's part of the hub, so that part ends
+well above the density that placement held. The level therefore places the
+repaired netlist a second time, with the same half-density boxes, and repairs
+setup once more (``spread_after_repair`` in the level's settings, step SECOND
+SPREAD of ``flow/place.tcl``). In the trials of run R19 one placement left
+placed setup at SS 44.1 ps short with the hub sized for 0.70 and 23.3 ps short
+with 0.65. Two placements met it at +16.2 ps and +8.4 ps, and the fill of 0.70
+gave the smaller global route overflow, 166 tracks against 231. The level
+keeps the hub at 0.70 for that reason, while ``eqs`` uses 0.65.
+
+The 166 tracks are one or two tracks over on single gcell edges, about half of
+them in the hub's north-west (x = 140 to 200 um, y = 160 to 180 um). Detailed
+routing from that global route ends with no router marker (run R19), so the
+level's settings let detailed routing start from up to 200 tracks. The row
+``eqs32_global_route_overflow`` of ``signoff/pending`` carries the figure.
+
+Placed timing at SS, after the last placement of each level:
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - ``eqs``
-     - ``eqs32`` (run R12)
+     - ``eqs`` (run R18)
+     - ``eqs32`` (run R19)
    * - worst setup slack
-     - +42.5 ps
-     - +2.0 ps
+     - +7.4 ps
+     - +16.2 ps
    * - grant loop
-     - +47.0 ps
-     - +10.3 ps
+     - +20.6 ps
+     - +21.0 ps
    * - link chase loop
-     - +274.3 ps
-     - +309.7 ps
+     - +279.7 ps
+     - +319.7 ps
    * - data macro read
-     - +495.5 ps
-     - +449.7 ps
+     - +494.2 ps
+     - +447.8 ps
    * - link macro read
-     - +281.1 ps
-     - +270.3 ps
+     - +327.5 ps
+     - +328.6 ps
 
-At 32 queues the grant loop loses 36.7 ps and the worst slack 40.5 ps. The
-worst path runs from the queue manager's ``head_ready`` to the scheduler's VL
-claim owners (``u_sched.owns``), and these two are the paths to watch through
-the clock tree and routing.
+At placement the grant loop of ``eqs32`` has as much slack as that of
+``eqs``. The worst placed path of ``eqs32`` runs from ``in_sb[3]`` to the
+writer's ``in_stop[6]``, and that of ``eqs`` from a queue's rate register to
+its shaper's token count. After routing and the ECO stage the flow reads
+setup at SS of +24.5 ps and hold at FF of +10.0 ps for ``eqs32`` (run R19),
+and +24.3 ps and +6.2 ps for ``eqs`` (run R18).
 
-RTL freeze
-----------
+RTL changes
+-----------
 
-The RTL is frozen from the commit that declares it in the README. The routed
-runs R07 to R10 called for no change to it. Their findings were settled in the
-flow (port buffers, macro spacing, repair margins, the ECO stage, the memory
-views and pin stubs) and in the sign-off configuration (unread inputs that
-this specification ignores, the memory views). From
-the freeze on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. The one change since lets each level's design
-description select the queue count (the define ``EQS_NUM_QUEUES``, 24 where
-none is given), because the sign-off command and the bench elaborate the top
-without a parameter override.
+The RTL was frozen at commit ``df0aea5`` and no longer is. A change to it
+needs a reason from a report, a review or a failing test, named in its commit
+message. These commits have changed it since:
+
+- ``6f54e9f`` lets each level's design description select the queue count
+  (the define ``EQS_NUM_QUEUES``, 24 where none is given), because the
+  sign-off command and the bench elaborate the top without a parameter
+  override.
+- ``8eeff95`` keeps the APB acknowledge and read word through a core reset
+  until the request falls, because the APB side may already have synchronized
+  the acknowledge and be about to sample the word.
+- ``809b93a`` counts a queue's cells under the priority that it had when it
+  last held none and releases them from that priority, because freed cells
+  were released from the current priority, so a ``PRIO`` change while a queue
+  held cells left both occupancies wrong after it had drained (buffer run).
+- ``809b93a`` and ``bb4260f`` count a just-taken sop against every priority
+  from the cycle after the take and release a freed cell from the occupancy
+  in the cycle after it leaves on ``eg_*``, because ``in_stop`` rose later
+  after a take and fell earlier after a departure than the interface note
+  states in section Priorities and cell limits (buffer run).
+- ``508a717`` gives every VL without a claim its highest-ranked
+  credit-blocked queue in the same cycle, because the scheduler took one
+  claim per cycle, where the interface note (section VL claims) gives one to
+  every VL without a claim (credit run).
+- ``508a717`` makes a popped queue whose next packet is on another VL
+  eligible in the next cycle whenever that VL holds the packet's cell count in
+  credits, because the scheduler asked for credits to spare for any packet
+  there, where the interface note (section Scheduling) asks for the packet's
+  own cell count (scheduling run).
+
+The bench runs named in parentheses hold the directed tests, added in commit
+``8eeff95``, that failed on the RTL before these changes at both levels.
