@@ -188,3 +188,23 @@ Each run has a record beside this file.
      - 0 router markers; deck passes (154 windows)
      - 15,377
      - r16_release_1_1.rst
+   * - R18
+     - eqs
+     - repaired RTL: new layout (hub region for 0.65) and ``make signoff`` from a clean clone of ``e4428d7``, recorded; 22 checks passed and the audit still running when last recorded
+     - +24.3 (routed; sign-off ``slack`` passes)
+     - 0
+     - +6.2 (FF, routed)
+     - 40 at global route
+     - 0 router markers; deck passes (its draw)
+     - 
+     - r18_eqs_repaired.rst
+   * - R19
+     - eqs32
+     - repaired RTL: new layout with a second placement after the setup repair, flow to GDS, views and own checks; sign-off not run
+     - +24.5 (routed)
+     - 0
+     - +10.0 (FF, routed)
+     - 166 at global route
+     - 0 router markers
+     - 
+     - r19_eqs32_repaired_layout.rst

@@ -10,248 +10,190 @@ of the neighbour port crosses it from south to north. The block is built flat
 on ASAP7 at 900 MHz (top `eqs_top`) as two levels from the same RTL: `eqs`,
 with `NUM_QUEUES` = 24, and the derivative `eqs32`, with `NUM_QUEUES` = 32,
 on its own outline. Each level's design description (`design.json`,
-`designs/eqs32.json`) selects the queue count. Release 1.1 (commit
-`67da24b`) holds both levels; release 1.0 (commit `0e54d53`) held `eqs`
-alone, which 1.1 keeps byte for byte.
+`designs/eqs32.json`) selects the queue count.
 
-![Released layout (run R10, rebuilt bit for bit by release run R11)](runs/r10_final_small.png)
+Main holds the RTL with five faults of release 1.1 repaired (section RTL
+changes) and a new layout of each level. The sign-off of `eqs` on it, run
+R18 from a clean clone of commit `e4428d7`, has passed every check that has
+ended, and its audit of the constraints was still running at this commit;
+the new layout of `eqs32` (R19) is built and checked by the project's own
+steps, and its sign-off is open. Release 1.1
+(commit `67da24b`) still holds both levels as they were before the repairs.
 
-The picture is the released layout: the routed layout of run R10 (full size
-in `runs/r10_final.png`), which the release run R11 rebuilt bit for bit from
-a clean clone. It shows sixteen data macros in four slice
-groups, the four link macros in the centre of the hub, and the pass-through
-corridor between the slice pairs, with the signal wiring on M2 to M7.
+![Layout of eqs (run R18)](runs/r18_final_small.png)
+
+The picture is the routed layout of `eqs` from run R18 (full size in
+`runs/r18_final.png`; `eqs32`'s is `runs/r19_final_small.png`). It shows
+sixteen data macros in four slice groups, the four link macros in the centre
+of the hub, and the pass-through corridor between the slice pairs, with the
+signal wiring on M2 to M7.
 
 ## Status
 
-### Release 1.1
+### Main after release 1.1
 
-**Release 1.1** is commit `67da24b`, with both levels (record
-`runs/r16_release_1_1.rst`). For each level, `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of that commit rebuilt the level
-from the RTL to GDS and its hand-off views, passed the eight own steps and
-ended its whole `signoff run` with **SIGNOFF PASS** (28 checks passed; run
-R13 for `eqs32`, R14 for `eqs`), and `signoff run --release` on that build
-ended with **SIGNOFF PASS** under the release bars (30 checks passed, `lock`
-and `record` among them; R16 for `eqs32`, R17 for `eqs`). The `record`
-check of each found every measured figure equal to the level's rows in
-`runs/signoff.csv`. The `--release` runs were made in the working
-repository, where `lock` finds the locked limits, on the clones' builds
-(byte for byte). `eqs` is release 1.0 unchanged: its synthesized netlist,
-final DEF, final netlist, GDS and views are 1.0's byte for byte (R14).
+Five faults of release 1.1's RTL were found by directed tests at the ports
+and by reading the APB crossing against its stated premise. Each is mended at
+both queue counts, and each has a test in the bench that failed on the RTL
+before its mend at both levels and passes after it:
 
-| level | queues | die | sign-off runs | views committed | views built by `make views` |
-|---|---|---|---|---|---|
-| `eqs` | 24 | 345.006 x 216.000 um | R14, R17 (figures of R11) | `views/`, `doc/pin_order.rst` | `build/views/` |
-| `eqs32` | 32 | 357.318 x 222.480 um | R13, R16 | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
+| fault | interface note | bench run |
+|---|---|---|
+| a `PRIO` change while a queue held cells left the occupancies wrong after it drained | Priorities and cell limits | `buffer` |
+| `in_stop` rose four cycles after a sop was taken, so a source that honoured it had a packet discarded | Priorities and cell limits | `buffer` |
+| one VL claim a cycle over all VLs, and an owner blocked every other VL's claim | VL claims | `credit` |
+| a queue's next packet on another VL was not eligible in the cycle after its packet | Scheduling | `scheduling` |
+| a core reset could make the core rewrite the APB read word while the APB side sampled it | Clocks and resets | `core_reset` |
 
-What stays open at the release is listed under each level below. Two rows of
-the project's own stand in `signoff/pending`, the global route overflow of
-each level, which the sign-off command does not judge; detailed routing of
-both ends with no router marker.
+The commits and their reasons are listed in the plan (section RTL changes).
+The interface note states the resulting behaviour (when a sop counts towards
+the occupancy and a cell leaves it, the window in which `in_stop` counts a
+just-taken sop against every priority, counting under the former priority
+after a `PRIO` change, the claim's effect from cycle t + 2, and which APB
+transfers a core reset meets). Each level then got one new layout: the hub
+region of `eqs` is sized for a fill of 0.65 (global route fell from 118 to
+40 tracks of overflow), and `eqs32` places again after the first setup
+repair (R19). The locked limits now carry the aspect-ratio goal (1.55 to
+1.65) for both levels, and each level's own sign-off configuration carries
+its new die area as a goal.
+
+| level | queues | die | layout | sign-off | views committed | views built by `make views` |
+|---|---|---|---|---|---|---|
+| `eqs` | 24 | 346.518 x 218.160 um (75,596 um2, 1.588:1) | R18 | R18 at `e4428d7`: 22 checks passed, audit running | `views/`, `doc/pin_order.rst` | `build/views/` |
+| `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | open | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
 
 ### Level eqs
 
-**Release 1.0** is commit `0e54d53`, signed off by run R11 (record
-`runs/r11_release.rst`): `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of main at that commit rebuilt the level from the RTL to GDS and the
-hand-off views, passed every own step (8 passed, 0 failed) and ended its
-whole `signoff run` with **SIGNOFF PASS**: 28 checks passed, and `lock` (no
-source of the locked limits beside a clean clone; `signoff lock` passes in
-the working repository), `frozen`, `antenna`, `levels`, `faults` and
-`record` (figures written) do not apply. The clone's final DEF, netlist and
-GDS are bit for bit those of run R10, and its recorded figures equal R10's,
-so `runs/signoff.csv` is unchanged. A `signoff run --release` on the same
-build and commit also ended with **SIGNOFF PASS** under the release bars
-(30 checks passed, `lock` and `record` among them; R11's record). One own
-item stays open in `signoff/pending` (global route overflow, below), which
-the sign-off command does not judge.
+`eqs` is not yet signed off on the repaired RTL. Run R18 (record
+`runs/r18_eqs_repaired.rst`) is `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of commit `e4428d7`: it rebuilt the level from the RTL to GDS
+and its hand-off views and passed the seven own steps before the sign-off
+run. Its first whole `signoff run` was killed by the kernel when the machine
+ran out of memory beside other runs, and `make signoff-run
+SIGNOFF_FLAGS=--record` was started again in the same clone. At this commit
+that run had passed 22 checks (`rebuilt`, `size`, `placement`, `structure`,
+`design`, `grid`, `lvs`, `crossings`, `equiv`, `rtl`, `macros`, `bench`,
+`coverage`, `electrical`, `parasitics`, `slack`, `corners`, `power`, `ir`,
+`routing`, `gatesim`, `drc`, `mutants`; `lock`, `frozen` and `antenna` do
+not apply), and its audit of the constraints (`sdc`, `exceptions`,
+`constrained`), `clocks` and `goals` were still running, so its verdict and
+recorded figures are not known here. Later commits change documents, the
+run records, the views and settings of `eqs32` and the placement script's
+second placement, which `eqs` does not use: the flow at those commits
+rebuilds R18's final DEF, netlist and GDS byte for byte.
 
-The figures below name their run: R11 for sign-off and the own steps of the
-release, whose flow reports equal R10's (the same layout), and the bench for
-figures from the bench at the latest commit. Release 1.1's runs of `eqs`
-(R14 and R17) rebuilt the same layout and measured the same figures, so they
-stand for release 1.1 as well.
+The figures below are the flow's own and the project's own checks on the
+R18 layout; sign-off's figures of it are not recorded yet.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off +32.2 ps in `func` (TT +207.1, FF +264.4); the flow's own extraction +16.7 ps | R11 |
-| hold at SS, TT and FF | >= 0 | sign-off +23.8 ps at SS, +14.7 ps at TT, +8.0 ps at FF, both modes; the flow's own extraction +24.1 ps (SS), +10.0 ps (FF), with a 10 ps repair margin | R11 |
-| modes `func` and `shift` | both timed | both timed at SS, TT and FF with extracted wires; `shift` setup +6.45 ns, hold as in `func` | R11 |
-| grant loop, link chase loop, SRAM read | one cycle each | routed +46.3, +236.4, +457.9 ps (flow's extraction) | R11 |
-| clock-pin slew at TT | at most 60 ps | pass (sign-off `clocks`, 16 of 16): 32.6 ps; the flow's own session at TT reads 58.2 ps at worst on a clock gate's clock pin (`u_buffer.g_chan[2].u_read_gate.u_icg`) | R11; the flow's TT session R10 |
-| registers on port paths | sign-off `clocks`: within 5% of the period (55.6 ps) of the mean clock arrival | pass: within 21.3 ps of the mean; clock skew 35.9 ps, latency 306 ps at SS | R11 |
-| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.252 ns of 0.32 at SS, every port buffered | R11 |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off `slack` passes (36 of 36); the flow's own extraction +24.3 ps at SS, +212.2 ps at FF | R18 |
+| hold at SS, TT and FF | >= 0 | sign-off `slack` passes; the flow's own +19.4 ps (SS), +6.2 ps (FF) after the ECO stage, +10.0 ps (FF) before its last route | R18 |
+| grant loop, link chase loop, SRAM reads | one cycle each | routed +47.2, +270.6, +427.4 (data), +311.1 (link) ps (flow's extraction) | R18 |
+| clock-pin slew at TT | at most 60 ps | the flow's own session reads 64.0 ps at worst, one clock pin over 60 ps; sign-off `clocks` still running | R18 |
+| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13) | R18 |
 | ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
 | grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
-| size | about 50,000 instances (estimate at 32 queues) | 86,848 instances at synthesis of the frozen RTL; the planned size is corrected to about 87,000 at 24 queues, derived by unit in the plan (section Size) | R04, `scripts/size_by_unit.py` |
+| size | about 50,000 instances (estimate at 32 queues) | 90,718 instances at synthesis; sign-off `size` passes; count by unit in the plan (section Size) | R18, `scripts/size_by_unit.py` |
 | `NUM_QUEUES` | 24 to 40 | 24 | R01, R02 |
-| starting utilization | 52% | 52.01% | R11 |
-| outline | about 1.6:1 | die 345.006 x 216.000 um (74,521 um2), 1.597:1, within the locked goal; core 340.686 x 211.680 um | R11 |
-| SLVT share | at most 35% of instances | 19.2% of the final cells (20,752 of 108,347) | R11 |
-| macro area | 23,876.2 um2 | 23,876.2 um2 | R11 |
-| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R11 |
-| signal layers | M1 to M7 | M2 to M7, none on M8 and M9 | R11 |
-| static IR drop | within 2.5% per rail | VDD 0.49% (3.45 mV), VSS 0.54% (3.81 mV), sign-off `ir`; estimates, since the macros' power is the specification's figure | R11 |
-| power | | 138.0 mW at TT on the `workload` test: 34.2 mW of logic, 51.8 mW of the macros' own Liberty power, and the specification's 52.0 mW for the 20 macros, which sign-off adds on top (so the drop analysis carries both macro figures, which errs high) | R11 |
-| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the 154 of 770 windows that it draws); more draws pass, `--seed 2` in R10, `--seed 3` to `10` in R11 and `--seed 11` to `16` on the same layout at release 1.1; the draws on hand, without `--seed 2`, reached 523 distinct windows of 770, and the other 247 are unchecked | R11; draws in `runs/r16_release_1_1.rst` |
-| LVS | clean | pass (sign-off `lvs`: metal and vias traced to every pin; the macros are black boxes) | R11 |
-| scan chains | about 16, one clock each | 16 chains, 1,088 or 1,089 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R11, `make scan-sim-final` |
-| no unknown control output after reset | none | none in the four-state run | R11, `make fourstate` |
-| RTL coverage by the bench | 90% of lines and branches | 99.6% of lines, 99.0% of branches | CI `bench` step |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | R11 |
-| layout instances | | 272,913 (108,367 cells and macros, 12,104 taps, 109,220 decap cells, 43,222 fillers) | R11 |
+| starting utilization | 52% | 52.01% | R18 |
+| outline | about 1.6:1 (locked goal 1.55 to 1.65) | die 346.518 x 218.160 um (75,596 um2), 1.588:1; core 342.198 x 213.840 um; the die area is the level's own goal | R18 |
+| SLVT share | at most 35% of instances | 22.0% of the final cells (25,116 of 114,077) | R18 |
+| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R18 |
+| static IR drop | within 2.5% per rail | pass (sign-off `ir`) | R18 |
+| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the windows that it draws) | R18 |
+| LVS | clean | pass (sign-off `lvs`; the macros are black boxes) | R18 |
+| scan chains | about 16, one clock each | 16 chains, 1,099 or 1,100 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R18 |
+| no unknown control output after reset | none | none in the four-state run | R18 |
+| gate-level runs, mutants | every run on both netlists; 26 of 30, 14 of 20 in control | pass (sign-off `gatesim` 24 of 24, `mutants`) | R18 |
+| layout instances | | 288,543 (114,097 cells and macros, 12,204 taps, 113,547 decap cells, 48,695 fillers) | R18 |
 
-Closed: the specification (`doc/`), the queue manager models, the RTL at full
-size, the testbench and reference model with coverage and mutants,
-constraints for both modes, the floorplan, power grid, scan insertion,
-placement, clock tree, global and detailed routing, the routed ECO stage, fill
-and GDS, the hand-off views and pin order with their checks, the project's own
-checks, CI through placement for both levels, release 1.0, and release
-1.1 with the level `eqs32` (R13 and R16, below). The release run R11 passes
-`rebuilt`,
-`size`, `design`, `placement`, `structure`, `grid`, `crossings`, `equiv`,
-`lvs`, `bench`, `rtl`, `coverage`, `macros`, `parasitics`, `electrical`,
-`slack`, `corners`, `power`, `ir`, `gatesim`, `routing`, `drc`, `mutants`,
-`sdc`, `exceptions`, `constrained`, `clocks` and `goals` (`lock`, which
-does not apply in a clean clone, passed in R10 and passes in the working
-repository), and its figures are recorded in `runs/signoff.csv`. The two DRC rules that failed in R08 and
-R09 (M4 spacing at the memories' pins, M4 width at unused link macro outputs)
-are fixed in the flow (run record R10).
+Open for `eqs`:
 
-Open:
-
-- The hold margin at FF is thin: +8.0 ps at sign-off, and a block's hold can
-  read a few picoseconds worse in the chip's flat timing.
-- Global route ends with 45 tracks of overflow, one track over on single
-  gcell edges at the link macros' pin edges and in the hub's north-west, and
-  detailed routing starts from up to 100 tracks, ending with no router
-  marker (R10). Taller hub regions, routability-driven placement, density
-  strips at the link macros and more global route rounds were tried (run
-  R07), and the row stays in `signoff/pending`.
+- Global route ends with 40 tracks of overflow (51 after its first pass),
+  one track over on single gcell edges in the middle of the hub, and
+  detailed routing, which starts from up to 100, ends with no router marker
+  (R18). The row `global_route_overflow` stands in `signoff/pending`.
+- The sign-off of R18 had not ended at this commit (above).
+- The flow's hold at FF is +6.2 ps after the ECO stage's decap fill and
+  last detailed route, against the 10 ps that the hold repair keeps in hand
+  before that route; a block's hold can read a few picoseconds worse in the
+  chip's flat timing.
+- DRC is judged on windows; the windows that R18's draw did not take are
+  unchecked.
+- Mutant 0 of the draw at 24 queues survives: one bit of the top block's
+  claim offer stuck at 1. The top block loses every class tie and its false
+  offer has class 0, so no input can show it at 24 queues (at 32 queues the
+  same kind of bit in a lower block is caught by the `credit` run).
 - The layout is made with the flow's own copies of the two memories' LEF
   views, whose M4 supply bars start 24 nm further from the pins than the
   kit's, so that a pin on a bar's track meets the deck's 40 nm line-end
   spacing (see the integration notes, section Estimates). The memories' own
   layouts, supplied at assembly, must keep that clearance.
-- DRC is judged on windows. Every draw of 154 of the 770 windows that
-  ended passed (the run's own and `--seed 2` to `16`; `--seed 17` ended in
-  ERROR on a full disk, R17's record), and the draws on hand reach
-  523 distinct windows; the other 247 were not checked. The
-  windows were told apart by the layers, shape counts and extents of each
-  window's clipped GDS in the draws' output folders (the run's own draw and
-  the `--release` run's, with the same seed, gave the same 154).
-- The Liberty models agree with the block's own timing within the 2 ps that
-  the integration notes derive, but the largest difference on the released
-  layout, 1.14 ps at SS (R11), is more than half of it, so the tolerance no
-  longer holds twice the largest difference as first derived.
-- One mutant in the control draw survives (R10 and R11, number 97): the row address
-  of entry 7 of bank 2's link write buffer. The buffer never holds more than
-  6 entries, because the writer stops at 4 (the plan, section Link write
-  buffer), so no test can reach it. A bench probe, outside the repository,
-  counted at most 6 entries in every bank over all 12 tests, and the
-  `buffer` test holds entries across reads of every bank. The check allows
-  it (19 of 20 caught).
+- One mutant in the control draw survives (number 97): the row address of
+  entry 7 of bank 2's link write buffer. The buffer never holds more than 6
+  entries, because the writer stops at 4 (the plan, section Link write
+  buffer), so no test can reach it.
+- Assertions in the RTL are not held off during reset: in a run that starts
+  from random or unknown register values, some fire before the reset has
+  acted (for example the scheduler's `a_claim_owner` at the first edge from
+  all ones). The sign-off bench starts from zeros and is not affected, and
+  netlists carry no assertions.
 
 ### Level eqs32
 
-`eqs32` is the frozen RTL at 32 queues, selected by `designs/eqs32.json`,
+`eqs32` is the same RTL at 32 queues, selected by `designs/eqs32.json`,
 built by the same scripts as `eqs` with the settings of
 `flow/levels/eqs32.tcl` and signed off by `signoff/eqs32.toml`
-(`make LEVEL=eqs32 ...`). Its first layout is run R12 (record
-`runs/r12_eqs32_first_layout.rst`), after which `eqs` rebuilt to release
-1.0's synthesized netlist, final DEF, final netlist, GDS and views byte for
-byte, so release 1.0 stands unchanged.
-
-**`eqs32` is signed off** by run R13 (record `runs/r13_eqs32_signoff.rst`):
-`make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` in a clean clone of main
-at commit `67da24b` rebuilt the level from the RTL to GDS (R12's layout, byte
-for byte) and its views, passed every own step (8 passed, 0 failed) and ended
-its whole `signoff run` with **SIGNOFF PASS**: 28 checks passed, and `lock`
-(no source of the locked limits beside a clean clone), `frozen`, `antenna`,
-`levels`, `faults` and `record` (figures written to `runs/signoff.csv`) do
-not apply. Run R14 (record `runs/r14_eqs_signoff.rst`) did the same for
-`eqs` at `67da24b`: it rebuilt `eqs` byte for byte (the MD5 sums of release
-1.0), passed all eight steps and ended with **SIGNOFF PASS** (28 checks),
-with the figures of R11. The `--release` run of `eqs32` on that build, R16
-(record `runs/r16_release_1_1.rst`), ended with **SIGNOFF PASS** under the
-release bars (30 checks passed, `lock` and `record` among them, its figures
-equal to R13's). The `--release` run of `eqs`, R17, first failed in its
-audit when the disk filled up (the record says why), and ended the same way
-when run again, so both levels are release 1.1 (above).
-
-The figures below are from R13 at commit `67da24b` (sign-off, and the flow's
-own reports of the same layout, which are R12's).
-
-| target | required | measured for `eqs32` | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off +27.6 ps in `func` (TT +199.0, FF +258.2); the flow's own extraction +20.2 ps | R13 |
-| hold at SS, TT and FF | >= 0 | sign-off +25.2, +15.3, +8.6 ps, both modes; the flow's own +25.8 ps (SS), +10.0 ps (FF), with the 10 ps repair margin of `eqs` | R13 |
-| modes `func` and `shift` | both timed | both timed at SS, TT and FF; `shift` setup +6.47 ns | R13 |
-| grant among 32 queues, link chase loop, SRAM read | one cycle each | sign-off's worst path is the grant (queue manager `head_ready` into the scheduler's `owns`), +27.6 ps; the flow's routed grant loop, chase loop and data read +27.1, +275.2, +416.3 ps | R13 |
-| clock-pin slew at TT | at most 60 ps | pass (sign-off `clocks`, 16 of 16): 28.3 ps | R13 |
-| registers on port paths | sign-off `clocks`: within 5% of the period (55.6 ps) of the mean clock arrival | pass: within 31.4 ps of the mean; clock skew 47.4 ps, latency 318 ps at SS | R13 |
-| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13): worst slew 0.258 ns of 0.32 at SS | R13 |
-| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out (goals of `eqs32`) | R13 |
-| grant to first egress beat | at most 6 cycles | 5 cycles | R13 |
-| RTL coverage | 90% of lines and branches | 99.6% of lines, 99.0% of branches | R13 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | R13 |
-| gate-level runs | every run on both netlists | 24 of 24 | R13 |
-| size | `cells` 100,000, synthesized cells at most 1.5 times that | 104,492 instances, 103,862 cells without buffers and ties: sign-off `size` passes | R13 |
-| starting utilization, outline | 52%, about 1.6:1 (locked goal 1.55 to 1.65) | 52.00%; die 357.318 x 222.480 um (79,496 um2), 1.606:1, fixed at the first placement and kept (goal on the die area) | R13 |
-| SLVT share | at most 35% of instances | 23.5% of the final cells (30,333 of 129,222) | R13 |
-| macro area | 23,876.2 um2 | 23,876.2 um2 | R13 |
-| no 256x256 macro | none | none in the netlist and the final DEF | R13 |
-| static IR drop | within 2.5% per rail | VDD 0.49% (3.42 mV), VSS 0.57% (4.00 mV); estimates | R13 |
-| power | | 140.9 mW at TT on the `workload` test: 37.3 mW of logic, 51.6 mW of the macros' own Liberty power and the specification's 52.0 mW for the macros, which sign-off adds | R13 |
-| DRC | no class beyond a stock block's | pass (3 of 3 on 166 of 828 windows); more draws (`--seed 2` to `19`, `21` and `23`) pass and reach 591 distinct windows of 828 together; the other 237 are unchecked | R13; draws in `runs/r16_release_1_1.rst` |
-| LVS | clean | pass (metal and vias traced to every pin; the macros are black boxes) | R13 |
-| scan chains | about 16, one clock each | 16 chains, 1,254 or 1,255 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R13 |
-| no unknown control output after reset | none | none in the four-state run | R13 |
-| queue count | 32 in every build of the level | 32 in the synthesis summary and the floorplan report; the bench stops at the first `ID` read on a design of another count, on RTL and netlists, and sign-off's bench fails when the level expects 24 | R12, R13, `make LEVEL=eqs32 bench-level-selftest` |
-| layout instances | | 311,548 (129,242 cells and macros, 12,768 taps, 118,971 decap cells, 50,567 fillers) | R13 |
-
-The port registers of `eqs32` stand 31.4 ps from the mean at SS, against
-21.3 ps for `eqs`. Sign-off's bar on ASAP7 is 5% of the period, 55.6 ps; an
-earlier version of this README gave the bar as 30 ps, which `eqs32` would
-miss by 1.4 ps.
+(`make LEVEL=eqs32 ...`). Its layout of the repaired RTL is run R19 (record
+`runs/r19_eqs32_repaired_layout.rst`): die 360.990 x 226.800 um at 52.00%,
+a second placement after the first setup repair, detailed routing with no
+router marker, and in the flow's own timing setup +24.5 ps at SS and hold
++10.0 ps at FF, with the grant loop at +42.1 ps routed. The project's own
+checks pass on it: floorplan, SLVT 19.8% of the final cells, pin order, the
+view checks (largest differences 1.10 ps at SS and 0.61 ps at FF), no
+256x256 macro, a scan shift through its 16 chains (19,109 flip-flops), the
+four-state run and the equivalence of the placed netlist with the
+synthesized one. On the repaired RTL at 32 queues the bench passes its 12
+runs, with 99.6% of lines and 99.1% of branches covered and mutants 30 of
+30 and 19 of 20 in control caught (`signoff run signoff/eqs32.toml --only
+design,bench,coverage,mutants` at commit `e4428d7`, SIGNOFF PARTIAL as it
+leaves the other checks out).
 
 Open for `eqs32`:
 
-- Global route ends with 134 tracks of overflow (116 after its first pass),
-  one track over the adjusted capacity on single gcell edges, every one with
-  free tracks, at both edges of link macro 3 and in the hub's south-west.
-  A trial detailed route from it ended with no router marker, so the level's
-  settings let detailed routing start from up to 150 tracks, and the row
-  `eqs32_global_route_overflow` stands in `signoff/pending`. Three attempts
-  at its cause were not taken: a hub region sized for 0.65 fill (95 tracks,
-  placement 100 ps short, R12), a half-density strip east of link macro 3
-  (157 tracks) and a second placement after the setup repair (147 tracks,
-  R15). Both places are where the hub is packed to 85 to 100% by the grant
-  loop's repair. Attempts 1 and 3 together gave 90 tracks with setup held,
-  but 50 clock pins over the flow's 60 ps bar at SS (R15); that needs a
-  clock tree fix and a new layout and sign-off of `eqs32`.
-- Two mutants of the control draw survive at 32 queues. Number 101 removes
-  the reset of `margin_pop[31]` in the scheduler, which is read only when
-  `popped[31]` is set; `popped` resets to 0 and `margin_pop` is loaded in
-  every cycle after reset, so the reset value never reaches an output (the
-  same mutation on the last queue at 24 also survives). Number 97 is the
-  unreachable entry 7 of bank 2's link write buffer, as for `eqs`. Mutant 30
-  (a link write buffer hit of bank 3 stuck at 0) survived at both levels
-  until the buffer test of `67da24b` made each entry 0 to 4 of every bank hit.
-- Assertions in the RTL, at both levels, are not held off during reset: in a run that starts
-  from random or unknown register values, some fire before the reset has
-  acted (for example the scheduler's `a_claim_owner` at 1 ns with all ones,
-  and assertions of the writer, buffer and queue manager in the simulator's
-  four-state runs). The sign-off bench starts from zeros and is not
-  affected, and netlists carry no assertions.
-- DRC is judged on windows: the draws that passed (the run's own and
-  `--seed 2` to `19`, `21` and `23`) reach 591 distinct windows of
-  828, and the other 237 were not checked.
-- The hold margin at FF is thin: +8.6 ps at sign-off (the flow's own
-  +10.0 ps), against a block's hold that can read a few picoseconds worse
-  in the chip's flat timing.
+- The whole sign-off of the R19 layout from a clean clone
+  (`make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record`, about 3.3 hours) was
+  not run: it could not share the machine with R18. Sign-off timing, clocks,
+  IR drop, power, DRC and the other layout checks of `eqs32` are therefore
+  not judged on the repaired RTL. Its last sign-off, R13 and R16 of release
+  1.1, is of the RTL before the repairs.
+- Global route ends with 166 tracks of overflow (168 after its first pass),
+  one or two tracks over on single gcell edges, most in the hub's
+  north-west; detailed routing starts from up to 200 and ends with no
+  router marker (R19). The row `eqs32_global_route_overflow` stands in
+  `signoff/pending`.
+- The flow's own clock session at TT reads 65.0 ps of slew at worst, with 3
+  clock pins over 60 ps (R19); sign-off's `clocks` check, which passed
+  R13's layout at 28.3 ps, has not judged this one.
+- The per-VL claim ranking and the next packet's credit compare grew the
+  level by about 10% (114,783 instances at synthesis against 104,492).
 
+### Release 1.1
+
+**Release 1.1** is commit `67da24b`, with both levels as they were before
+the RTL repairs (record `runs/r16_release_1_1.rst`). For each level, `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit ended with
+**SIGNOFF PASS** (run R13 for `eqs32`, R14 for `eqs`), and `signoff run
+--release` on that build ended with **SIGNOFF PASS** under the release bars
+(R16 and R17). `eqs` of release 1.1 is release 1.0 (commit `0e54d53`,
+run R11) byte for byte. The five faults above are in that RTL. Its figures
+stand in the run records R11, R13, R14, R16 and R17, and in the rows of
+`runs/signoff.csv` for `eqs32`, which R18 did not rewrite.
+
+The trial patches of run R15 (`runs/r15_overflow/`) apply to commit
+`67da24b`; they stand outside the build and CI. The second placement of
+one of them is now part of the flow (R19).
 ## Hand-off views
 
 `make views` builds them from the final layout into `build/views/`, one corner
@@ -276,17 +218,14 @@ the Liberty models with the block's own port timing (within 2 ps) and the LEF
 with the GDS. Sign-off's `rebuilt` compares the committed views with the
 rebuilt ones.
 
-## RTL freeze
+## RTL changes
 
-The RTL is frozen as it stands since commit `df0aea5`, its last change. The
-routed runs R07 to R10 called for no change to it: their findings were
-settled in the flow (port buffers, macro spacing) and in the sign-off
-configuration (unread inputs that the interface note ignores). From now on an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit message. The one change since, at commit `6f54e9f`, lets each
-level's design description select the queue count (the define
-`EQS_NUM_QUEUES`, 24 where none is given), since the sign-off command and the
-bench elaborate the top without a parameter override.
+The RTL was frozen at commit `df0aea5` and no longer is: an RTL change needs
+a reason from a report, a review or a failing test, named in its commit
+message. The changes since, with their reasons and the bench runs whose
+tests failed before them, are listed in the plan (section RTL changes): the
+queue-count selection of each level (`6f54e9f`) and the five repairs above
+(`8eeff95`, `809b93a`, `bb4260f`, `508a717`).
 
 ## Use
 
@@ -303,29 +242,27 @@ nothing, an illegal placement or an unconnected supply), the project's own
 checks of the layout, a scan shift through every chain of the placed netlist,
 the equivalence check of the placed netlist against the RTL, and the sign-off
 command's early check on the placed DEF, and the bench's queue-count check
-(`make bench-level-selftest`); then the self-tests of the own checks. It
-took 21.5, 25 and 23 minutes for both levels on clean clones of commits
-`f991932`, `9749d43` and `353b5cb`, each with a whole sign-off run beside it
-on the same machine. Other
-targets: `make synth`, `make place`, `make equiv`, `make early`, the layout
-stages `make cts`, `make groute`, `make route`, `make eco`, `make final` and
-`make gds`, `make views`,
-and `make model` for the Murphi models of the queue manager (outside CI).
+(`make bench-level-selftest`); then the self-tests of the own checks. On a
+clean clone of commit `a3d071f` with an empty `HOME` it passed its 24 steps
+in 32 minutes, with the whole sign-off run R18 beside it on the same
+machine. Other targets: `make synth`, `make place`, `make equiv`, `make
+early`, the layout stages `make cts`, `make groute`, `make route`, `make
+eco`, `make final` and `make gds`, `make views`, and `make model` for the
+Murphi models of the queue manager (outside CI).
 
     make signoff
 
-rebuilds the level from the RTL to GDS (6 minutes on 8 threads in R11, 14 in
-R10 on an earlier machine) and the hand-off views, then runs the four-state
-reset run, the scan shift through every chain of the final netlist, the
-macro, threshold, pin order and view checks on the final layout and a whole
+rebuilds the level from the RTL to GDS (about 5 minutes on 8 threads for
+`eqs` in R18) and the hand-off views, then runs the four-state reset run,
+the scan shift through every chain of the final netlist, the macro,
+threshold, pin order and view checks on the final layout and a whole
 `signoff run`. Its audit of the constraints searches from every port bit
-twice and is the longest check: the whole run took 2 h 22 min in R11 and
-4 h 30 min in R10, so `make signoff` takes between 2.5 and 5 hours by
-machine. `make LEVEL=eqs32 signoff` does the same for `eqs32`; its whole run
-took 3 h 10 min in R13 on this machine. It runs outside CI, and prints how
-many of these steps passed. `make signoff SIGNOFF_FLAGS=--record` records the
-run's figures in `runs/signoff.csv`, and `make readme-picture` writes the
-README's picture of the final layout.
+twice and is the longest check: the whole run took 2 h 22 min for `eqs` in
+R11 and 3 h 10 min for `eqs32` in R13. Only one whole run fits the machine's
+memory at a time. `make LEVEL=eqs32 signoff` does the same for `eqs32`. It
+runs outside CI, and prints how many of these steps passed. `make signoff
+SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv`,
+and `make readme-picture` writes the README's picture of the final layout.
 
 The project needs the installed tools named in `tools/README.rst`, the ASAP7
 platform of OpenROAD-flow-scripts, OpenROAD and KLayout (pictures and the GDS
