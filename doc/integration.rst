@@ -124,19 +124,19 @@ drop, fed at its M9 pins, is:
      - worst instance
      - run
    * - VDD
-     - 0.49% (3.45 mV)
-     - ``clkbuf_leaf_370_clk`` at (53.0, 213.6) um
-     - R11, sign-off ``ir``
+     - 0.59% (4.16 mV)
+     - ``_106372_`` at (66.3, 215.7) um
+     - R20, sign-off ``ir``
    * - VSS
-     - 0.54% (3.81 mV)
-     - ``_107029_`` at (66.3, 213.3) um
-     - R11, sign-off ``ir``
+     - 0.56% (3.95 mV)
+     - ``clkbuf_4_1_0_clk`` at (226.9, 42.1) um
+     - R20, sign-off ``ir``
 
 These are estimates, and they err high. The drop analysis carries the
 macros' own Liberty power and, on top of it, the figure that the
 specification assumes for them, and the grid is fed over all of its M9
-straps. Of the block's 138.0 mW in run R11 (TT, ``workload`` test), the logic
-takes 34.2 mW, the macros' Liberty power 51.8 mW and the specified estimate
+straps. Of the block's 138.5 mW in run R20 (TT, ``workload`` test), the logic
+takes 34.8 mW, the macros' Liberty power 51.7 mW and the specified estimate
 52.0 mW.
 
 The top's grid must hold its own drop at the block's pins within 2.5% less that
@@ -340,7 +340,7 @@ Estimates
 - The macros' Liberty views are the kit's, so their power is not a figure of
   the memory release. The power of the block adds an estimated 3 mW for each
   ``fakeram_256x128`` and 1 mW for each ``fakeram7_256x32``, 52 mW for the 20
-  macros, to that Liberty power (51.8 mW in run R11), and the drop analysis
+  macros, to that Liberty power (51.7 mW in run R20), and the drop analysis
   carries both, which errs high.
 - ASAP7 has one set of extraction rules, so the SPEF and both models use the
   same wires at SS and FF.
@@ -441,28 +441,31 @@ views as ``eqs`` (section Estimates), and the same clearance between pins and
 supply bars is asked of the memories' own layouts.
 
 The block's own drop and power of ``eqs32``, fed at its M9 pins as for
-``eqs``, are from its whole sign-off run R13 (TT, ``workload`` test):
+``eqs``, are from its whole sign-off run R13 (TT, ``workload`` test), which
+judged release 1.1's layout of ``eqs32`` (run R12, the RTL before the
+repairs); the layout of the repaired RTL (run R19) has not been through a
+whole sign-off yet. Those of ``eqs`` are of the repaired RTL (run R20):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``eqs`` (R11)
+     - ``eqs`` (R20)
      - ``eqs32`` (R13)
    * - static drop, ``VDD``
-     - 0.49% (3.45 mV)
+     - 0.59% (4.16 mV)
      - 0.49% (3.42 mV), worst at ``rebuffer4599`` (271.2, 220.1) um
    * - static drop, ``VSS``
-     - 0.54% (3.81 mV)
+     - 0.56% (3.95 mV)
      - 0.57% (4.00 mV), worst at ``_127676_`` (66.3, 219.8) um
    * - power
-     - 138.0 mW
+     - 138.5 mW
      - 140.9 mW
    * - of it logic
-     - 34.2 mW
+     - 34.8 mW
      - 37.3 mW
    * - of it the macros' Liberty power
-     - 51.8 mW
+     - 51.7 mW
      - 51.6 mW
    * - of it the specified macro estimate
      - 52.0 mW

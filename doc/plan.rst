@@ -943,59 +943,60 @@ Sign-off's static drop analysis of the routed layout gives the figures below.
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, run R11)
+   * - figure (sign-off, run R20)
      - value
      - limit
    * - VDD drop
-     - 0.49% (3.45 mV)
+     - 0.59% (4.16 mV)
      - 2.5%
    * - VSS drop
-     - 0.54% (3.81 mV)
+     - 0.56% (3.95 mV)
      - 2.5%
    * - power
-     - 138.0 mW
+     - 138.5 mW
      - 
 
 Sign-off's power adds the figure that the specification assumes for the
 macros (3 mW per 256x128 and 1 mW per 256x32, 52 mW for the 20 macros) to
 the macros' own Liberty power. The drop analysis carries both, so the drop
-errs high. The 138.0 mW of run R11 at TT on the ``workload`` test split as
-follows:
+errs high. The 138.5 mW of run R20 at TT on the ``workload`` test split as
+follows (release 1.1's layout, run R11, gave 138.0 mW: 34.2 mW logic,
+51.8 mW macros' Liberty power and the 52.0 mW estimate):
 
 .. list-table::
    :header-rows: 1
 
-   * - part (run R11)
+   * - part (run R20)
      - internal
      - switching
      - leakage
      - total
    * - logic
-     - 20.5 mW
+     - 21.0 mW
      - 13.3 mW
-     - 0.4 mW
-     - 34.2 mW
+     - 0.5 mW
+     - 34.8 mW
    * - macros, Liberty power
      - 48.5 mW
-     - 0.7 mW
+     - 0.6 mW
      - 2.6 mW
-     - 51.8 mW
+     - 51.7 mW
    * - macros, specified estimate
      - 
      - 
      - 
      - 52.0 mW
    * - block
-     - 69.0 mW
-     - 14.0 mW
+     - 69.5 mW
+     - 13.9 mW
      - 3.0 mW
-     - 138.0 mW
+     - 138.5 mW
 
-The Liberty power of the macros is 41.5 mW for the 16 ``fakeram_256x128`` and
-10.3 mW for the 4 ``fakeram7_256x32``, summed over the macro instances of the
-power check's per-instance table. The logic is the clock network (7.7 mW),
-the registers (16.4 mW) and the combinational cells (10.1 mW). The sign-off
-report's macro figure of 103.8 mW is both macro parts together, and its
+The Liberty power of the macros is 41.4 mW for the 16 ``fakeram_256x128`` and
+10.2 mW for the 4 ``fakeram7_256x32``, summed over the macro instances of the
+power check's per-instance table. The logic is the clock network (7.6 mW),
+the registers (16.6 mW) and the combinational cells (10.6 mW). The sign-off
+report's macro figure of 103.7 mW is both macro parts together, and its
 internal, switching and leakage figures are Liberty power alone.
 
 Clock tree and routing

@@ -190,7 +190,7 @@ Each run has a record beside this file.
      - r16_release_1_1.rst
    * - R18
      - eqs
-     - repaired RTL: new layout (hub region for 0.65) and ``make signoff`` from a clean clone of ``e4428d7``, recorded; 22 checks passed and the audit still running when last recorded
+     - repaired RTL: new layout (hub region for 0.65) and ``make signoff`` from a clean clone of ``e4428d7``; 22 checks passed, then the stop of the session ended the run in its audit, with no verdict (R20 signs this layout off)
      - +24.3 (routed; sign-off ``slack`` passes)
      - 0
      - +6.2 (FF, routed)
@@ -208,3 +208,13 @@ Each run has a record beside this file.
      - 0 router markers
      - 
      - r19_eqs32_repaired_layout.rst
+   * - R20
+     - eqs
+     - repaired RTL: ``make signoff`` from a clean clone of ``ae14f31`` (R18's layout, byte for byte), recorded; SIGNOFF PASS, 28 checks, 8 of 8 steps
+     - +36.4 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - 40 at global route
+     - 0 router markers; deck passes (154 windows, and seeds 3 and 4)
+     - 16,066
+     - r20_eqs_signoff.rst

@@ -132,9 +132,11 @@ never beats a real one: no input can show this mutant at 24 queues. The same
 kind of bit in a lower block at 32 queues is caught by the ``credit`` run.
 Survivor 97 is the unreachable entry 7 of a link write buffer, as before.
 
-Not done
---------
+Outcome
+-------
 
-- The sign-off run's verdict, its recorded figures (``runs/signoff.csv``
-  still holds R11's rows for ``eqs``) and the ``clocks`` figures.
-- Extra DRC draws on this layout.
+The stop of the session ended this second run in its audit, about 60% of
+the way through the second pass, so it gave no verdict and wrote no figures.
+The sign-off of this layout is run R20 (``runs/r20_eqs_signoff.rst``):
+``make signoff`` from a clean clone of ``ae14f31``, whose build is this
+run's byte for byte, ended with SIGNOFF PASS and recorded its figures.

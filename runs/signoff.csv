@@ -3,19 +3,20 @@ eqs,bench_cycles,2500
 eqs,bench_grant_to_beat_cycles,5
 eqs,bench_in_rate_pct,100
 eqs,bench_out_rate_pct,100
-eqs,cell_area_um2,15376.6
-eqs,core_area_um2,72116.4
-eqs,die_area_um2,74521.3
+eqs,cell_area_um2,16066.3
+eqs,core_area_um2,73175.6
+eqs,die_area_um2,75596.4
+eqs,die_aspect_ratio,1.58837
 eqs,excepted_endpoints,280
 eqs,exceptions,18
-eqs,hold_slack_ns,0.008023
+eqs,hold_slack_ns,0.005571
 eqs,max_delays_ns,11.111
 eqs,period_ns,1.111
-eqs,power_mw,137.956
-eqs,setup_slack_ns,0.032246
-eqs,synth_cells,86828
-eqs,timed_endpoints,73124
-eqs,wire_length_um,1.38601e+06
+eqs,power_mw,138.455
+eqs,setup_slack_ns,0.036396
+eqs,synth_cells,90698
+eqs,timed_endpoints,73796
+eqs,wire_length_um,1.43705e+06
 eqs32,bench_cycles,2500
 eqs32,bench_grant_to_beat_cycles,5
 eqs32,bench_in_rate_pct,100

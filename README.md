@@ -13,16 +13,17 @@ on its own outline. Each level's design description (`design.json`,
 `designs/eqs32.json`) selects the queue count.
 
 Main holds the RTL with five faults of release 1.1 repaired (section RTL
-changes) and a new layout of each level. The sign-off of `eqs` on it, run
-R18 from a clean clone of commit `e4428d7`, has passed every check that has
-ended, and its audit of the constraints was still running at this commit;
-the new layout of `eqs32` (R19) is built and checked by the project's own
-steps, and its sign-off is open. Release 1.1
-(commit `67da24b`) still holds both levels as they were before the repairs.
+changes) and a new layout of each level. `eqs` on it is signed off: `make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `ae14f31`
+ended with **SIGNOFF PASS** (run R20). The new layout of `eqs32` (R19) is
+built and checked by the project's own steps, and its sign-off is open.
+Release 1.1 (commit `67da24b`) still holds both levels as they were before
+the repairs.
 
 ![Layout of eqs (run R18)](runs/r18_final_small.png)
 
-The picture is the routed layout of `eqs` from run R18 (full size in
+The picture is the routed layout of `eqs` from run R18, which R20 rebuilt
+byte for byte and signed off (full size in
 `runs/r18_final.png`; `eqs32`'s is `runs/r19_final_small.png`). It shows
 sixteen data macros in four slice groups, the four link macros in the centre
 of the hub, and the pass-through corridor between the slice pairs, with the
@@ -59,53 +60,50 @@ its new die area as a goal.
 
 | level | queues | die | layout | sign-off | views committed | views built by `make views` |
 |---|---|---|---|---|---|---|
-| `eqs` | 24 | 346.518 x 218.160 um (75,596 um2, 1.588:1) | R18 | R18 at `e4428d7`: 22 checks passed, audit running | `views/`, `doc/pin_order.rst` | `build/views/` |
+| `eqs` | 24 | 346.518 x 218.160 um (75,596 um2, 1.588:1) | R18 | R20 at `ae14f31`: SIGNOFF PASS, 28 checks | `views/`, `doc/pin_order.rst` | `build/views/` |
 | `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | open | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
 
 ### Level eqs
 
-`eqs` is not yet signed off on the repaired RTL. Run R18 (record
-`runs/r18_eqs_repaired.rst`) is `make signoff SIGNOFF_FLAGS=--record` in a
-clean clone of commit `e4428d7`: it rebuilt the level from the RTL to GDS
-and its hand-off views and passed the seven own steps before the sign-off
-run. Its first whole `signoff run` was killed by the kernel when the machine
-ran out of memory beside other runs, and `make signoff-run
-SIGNOFF_FLAGS=--record` was started again in the same clone. At this commit
-that run had passed 22 checks (`rebuilt`, `size`, `placement`, `structure`,
-`design`, `grid`, `lvs`, `crossings`, `equiv`, `rtl`, `macros`, `bench`,
-`coverage`, `electrical`, `parasitics`, `slack`, `corners`, `power`, `ir`,
-`routing`, `gatesim`, `drc`, `mutants`; `lock`, `frozen` and `antenna` do
-not apply), and its audit of the constraints (`sdc`, `exceptions`,
-`constrained`), `clocks` and `goals` were still running, so its verdict and
-recorded figures are not known here. Later commits change documents, the
-run records, the views and settings of `eqs32` and the placement script's
-second placement, which `eqs` does not use: the flow at those commits
-rebuilds R18's final DEF, netlist and GDS byte for byte.
-
-The figures below are the flow's own and the project's own checks on the
-R18 layout; sign-off's figures of it are not recorded yet.
+`eqs` on the repaired RTL is signed off by run R20 (record
+`runs/r20_eqs_signoff.rst`): `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of commit `ae14f31` rebuilt the level from the RTL to GDS and
+its hand-off views, passed the seven own steps and ended the whole `signoff
+run` with **SIGNOFF PASS** (28 checks passed; `lock`, `frozen`, `antenna`,
+`levels`, `faults` and `record` do not apply; 11,827 s). Its build is the
+layout of run R18 (record `runs/r18_eqs_repaired.rst`) byte for byte, and
+its figures are the rows of `eqs` in `runs/signoff.csv`. R18's own sign-off
+run, started at commit `e4428d7`, was ended in its audit by the stop of its
+session and gave no verdict. Release bars (`signoff run --release`) were
+not run on it: the project's own overflow row stands open (below).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | sign-off `slack` passes (36 of 36); the flow's own extraction +24.3 ps at SS, +212.2 ps at FF | R18 |
-| hold at SS, TT and FF | >= 0 | sign-off `slack` passes; the flow's own +19.4 ps (SS), +6.2 ps (FF) after the ECO stage, +10.0 ps (FF) before its last route | R18 |
-| grant loop, link chase loop, SRAM reads | one cycle each | routed +47.2, +270.6, +427.4 (data), +311.1 (link) ps (flow's extraction) | R18 |
-| clock-pin slew at TT | at most 60 ps | the flow's own session reads 64.0 ps at worst, one clock pin over 60 ps; sign-off `clocks` still running | R18 |
-| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (sign-off `electrical`, 13 of 13) | R18 |
-| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | bench `workload` |
-| grant to first egress beat | at most 6 cycles | 5 cycles | bench `workload` |
-| size | about 50,000 instances (estimate at 32 queues) | 90,718 instances at synthesis; sign-off `size` passes; count by unit in the plan (section Size) | R18, `scripts/size_by_unit.py` |
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | +36.4 ps at SS (a queue's rate register into its token bucket), +155.0 ps at TT, +209.6 ps at FF | R20 |
+| `shift` mode | setup and hold >= 0 | setup +6.43 ns at SS; hold as in `func` | R20 |
+| hold at SS, TT and FF | >= 0 | +18.9 ps, +14.1 ps, +5.6 ps (FF: the write register of channel 0 into a buffer macro's data input) | R20 |
+| grant loop, link chase loop, SRAM reads | one cycle each | routed +47.2, +270.6, +427.4 (data), +311.1 (link) ps (flow's extraction); sign-off's worst path at SS is another one | R18 |
+| clock-pin slew at TT | at most 60 ps | 27.8 ps at worst, 0 of 16,565 clock pins over | R20 |
+| port registers from the mean clock arrival at SS | at most 5% of the period (55.6 ps) | 16.5 ps at worst, 0 of 2,306 over; clock skew 36.9 ps, latency 312 ps | R20 |
+| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (`electrical` 13 of 13); worst slew 0.257 ns against 0.32 ns | R20 |
+| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | R20, bench `workload` |
+| grant to first egress beat | at most 6 cycles | 5 cycles | R20, bench `workload` |
+| size | about 50,000 instances (estimate at 32 queues) | 90,718 instances at synthesis (sign-off counts 90,463 cells, buffers and ties aside); count by unit in the plan (section Size) | R20, `scripts/size_by_unit.py` |
 | `NUM_QUEUES` | 24 to 40 | 24 | R01, R02 |
-| starting utilization | 52% | 52.01% | R18 |
-| outline | about 1.6:1 (locked goal 1.55 to 1.65) | die 346.518 x 218.160 um (75,596 um2), 1.588:1; core 342.198 x 213.840 um; the die area is the level's own goal | R18 |
-| SLVT share | at most 35% of instances | 22.0% of the final cells (25,116 of 114,077) | R18 |
-| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R18 |
-| static IR drop | within 2.5% per rail | pass (sign-off `ir`) | R18 |
-| DRC | no class beyond a stock block's | pass (sign-off `drc`, 3 of 3 on the windows that it draws) | R18 |
-| LVS | clean | pass (sign-off `lvs`; the macros are black boxes) | R18 |
-| scan chains | about 16, one clock each | 16 chains, 1,099 or 1,100 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R18 |
-| no unknown control output after reset | none | none in the four-state run | R18 |
-| gate-level runs, mutants | every run on both netlists; 26 of 30, 14 of 20 in control | pass (sign-off `gatesim` 24 of 24, `mutants`) | R18 |
+| starting utilization | 52% | 52.01% | R20 |
+| outline | about 1.6:1 (locked goal 1.55 to 1.65) | die 346.518 x 218.160 um (75,596 um2), 1.588:1; core 342.198 x 213.840 um; the die area is the level's own goal | R20 |
+| SLVT share | at most 35% of instances | 22.0% of the final cells (25,116 of 114,077) | R20 |
+| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R20 |
+| static IR drop | within 2.5% per rail | VDD 0.59% (4.16 mV), VSS 0.56% (3.95 mV) | R20 |
+| power | | 138.5 mW at TT on the `workload` test: logic 34.8 mW, macros 103.7 mW (51.7 their Liberty power, 52.0 the specification's estimate) | R20 |
+| DRC | no class beyond a stock block's | pass (`drc` 3 of 3, 0 judged markers, on 154 of 770 windows; seeds 3 and 4 pass on 154 each) | R20 |
+| LVS | clean | pass (`lvs`; the macros are black boxes) | R20 |
+| routing | no open, short or marker | 0 of 120,838 nets open, 0 shorts, 0 rule markers; 1,437,048 um of wire | R20 |
+| scan chains | about 16, one clock each | 16 chains, 1,099 or 1,100 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R20 |
+| no unknown control output after reset | none | none in the four-state run | R20 |
+| gate-level runs | every run on both netlists | 24 of 24 | R20 |
+| coverage | lines and branches at least 90% | 99.6% of lines, 99.1% of branches | R20 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 0 and 97, below) | R20 |
 | layout instances | | 288,543 (114,097 cells and macros, 12,204 taps, 113,547 decap cells, 48,695 fillers) | R18 |
 
 Open for `eqs`:
@@ -114,13 +112,14 @@ Open for `eqs`:
   one track over on single gcell edges in the middle of the hub, and
   detailed routing, which starts from up to 100, ends with no router marker
   (R18). The row `global_route_overflow` stands in `signoff/pending`.
-- The sign-off of R18 had not ended at this commit (above).
-- The flow's hold at FF is +6.2 ps after the ECO stage's decap fill and
-  last detailed route, against the 10 ps that the hold repair keeps in hand
-  before that route; a block's hold can read a few picoseconds worse in the
-  chip's flat timing.
-- DRC is judged on windows; the windows that R18's draw did not take are
-  unchecked.
+- Hold at FF is +5.6 ps at sign-off (+6.2 ps in the flow) after the ECO
+  stage's decap fill and last detailed route, against the 10 ps that the
+  hold repair keeps in hand before that route; a block's hold can read a
+  few picoseconds worse in the chip's flat timing.
+- DRC is judged on windows; the windows that R20's draw and the draws with
+  seeds 3 and 4 did not take are unchecked, and their number was not
+  counted for this layout.
+- `signoff run --release` was not run on this layout.
 - Mutant 0 of the draw at 24 queues survives: one bit of the top block's
   claim offer stuck at 1. The top block loses every class tie and its false
   offer has class 0, so no input can show it at 24 queues (at 32 queues the
@@ -163,8 +162,10 @@ leaves the other checks out).
 Open for `eqs32`:
 
 - The whole sign-off of the R19 layout from a clean clone
-  (`make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record`, about 3.3 hours) was
-  not run: it could not share the machine with R18. Sign-off timing, clocks,
+  (`make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record`, about 3.3 hours) had
+  not ended at this commit: only one whole run fits the machine at a time,
+  and it was started (as run R21, in a clean clone of `ae14f31`) after R20
+  ended. Sign-off timing, clocks,
   IR drop, power, DRC and the other layout checks of `eqs32` are therefore
   not judged on the repaired RTL. Its last sign-off, R13 and R16 of release
   1.1, is of the RTL before the repairs.
@@ -189,7 +190,7 @@ signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit ended with
 (R16 and R17). `eqs` of release 1.1 is release 1.0 (commit `0e54d53`,
 run R11) byte for byte. The five faults above are in that RTL. Its figures
 stand in the run records R11, R13, R14, R16 and R17, and in the rows of
-`runs/signoff.csv` for `eqs32`, which R18 did not rewrite.
+`runs/signoff.csv` for `eqs32` (the rows of `eqs` are R20's).
 
 The trial patches of run R15 (`runs/r15_overflow/`) apply to commit
 `67da24b`; they stand outside the build and CI. The second placement of
@@ -257,8 +258,8 @@ rebuilds the level from the RTL to GDS (about 5 minutes on 8 threads for
 the scan shift through every chain of the final netlist, the macro,
 threshold, pin order and view checks on the final layout and a whole
 `signoff run`. Its audit of the constraints searches from every port bit
-twice and is the longest check: the whole run took 2 h 22 min for `eqs` in
-R11 and 3 h 10 min for `eqs32` in R13. Only one whole run fits the machine's
+twice and is the longest check: the whole run took 3 h 17 min for `eqs`
+in R20 (2 h 22 min in R11) and 3 h 10 min for `eqs32` in R13. Only one whole run fits the machine's
 memory at a time. `make LEVEL=eqs32 signoff` does the same for `eqs32`. It
 runs outside CI, and prints how many of these steps passed. `make signoff
 SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv`,
