@@ -215,6 +215,6 @@ Each run has a record beside this file.
      - 0
      - +5.6 (FF, sign-off)
      - 40 at global route
-     - 0 router markers; deck passes (154 windows, and seeds 3 and 4)
+     - 0 router markers; deck passes (154 windows; with seeds 3 to 7, 393 of 770)
      - 16,066
      - r20_eqs_signoff.rst

@@ -184,10 +184,15 @@ More DRC draws
 --------------
 
 On the working repository's build of the same layout (GDS ``33428930...``),
-``signoff run signoff/eqs.toml --only drc --seed N`` passed for N = 3 and 4
-(3 of 3 items each, 154 of the 770 windows each, about 1,730 s each, run
-beside the audit of R20). Windows that no draw took are unchecked, and their
-number was not counted for this layout.
+``signoff run signoff/eqs.toml --only drc --seed N`` passed for N = 3 to 7
+(3 of 3 items each, 154 of the 770 windows each, 1,728 to 2,634 s each;
+seeds 3 and 4 ran beside the audit of R20, 5 to 7 beside the sign-off of
+``eqs32``). Together with the run's own draw they reached 393 of the 770
+windows; 377 windows were never checked. Windows were told apart by the
+centre of each window's clipped GDS in the draws' output folders, leaving
+out layers that span more than 30 um; each draw gave 154 distinct windows.
+The draws favour some windows, so each further draw reaches fewer new ones
+(340 after four draws, 369 after five, 393 after six).
 
 Not done
 --------

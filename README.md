@@ -96,7 +96,7 @@ not run on it: the project's own overflow row stands open (below).
 | no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R20 |
 | static IR drop | within 2.5% per rail | VDD 0.59% (4.16 mV), VSS 0.56% (3.95 mV) | R20 |
 | power | | 138.5 mW at TT on the `workload` test: logic 34.8 mW, macros 103.7 mW (51.7 their Liberty power, 52.0 the specification's estimate) | R20 |
-| DRC | no class beyond a stock block's | pass (`drc` 3 of 3, 0 judged markers, on 154 of 770 windows; seeds 3 and 4 pass on 154 each) | R20 |
+| DRC | no class beyond a stock block's | pass (`drc` 3 of 3, 0 judged markers, on 154 of 770 windows); draws with seeds 3 to 7 pass too, 393 of 770 windows reached in all | R20 |
 | LVS | clean | pass (`lvs`; the macros are black boxes) | R20 |
 | routing | no open, short or marker | 0 of 120,838 nets open, 0 shorts, 0 rule markers; 1,437,048 um of wire | R20 |
 | scan chains | about 16, one clock each | 16 chains, 1,099 or 1,100 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R20 |
@@ -116,9 +116,8 @@ Open for `eqs`:
   stage's decap fill and last detailed route, against the 10 ps that the
   hold repair keeps in hand before that route; a block's hold can read a
   few picoseconds worse in the chip's flat timing.
-- DRC is judged on windows; the windows that R20's draw and the draws with
-  seeds 3 and 4 did not take are unchecked, and their number was not
-  counted for this layout.
+- DRC is judged on windows; 377 of the 770 windows were taken by neither
+  R20's draw nor the draws with seeds 3 to 7, and are unchecked.
 - `signoff run --release` was not run on this layout.
 - Mutant 0 of the draw at 24 queues survives: one bit of the top block's
   claim offer stuck at 1. The top block loses every class tie and its false
