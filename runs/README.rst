@@ -218,3 +218,13 @@ Each run has a record beside this file.
      - 0 router markers; deck passes (154 windows; with seeds 3 to 7, 393 of 770)
      - 16,066
      - r20_eqs_signoff.rst
+   * - R21
+     - eqs32
+     - repaired RTL: ``make LEVEL=eqs32 signoff`` from a clean clone of ``ae14f31`` (R19's layout, byte for byte); own steps and 23 checks passed, the audit of the constraints far slower than before, no verdict
+     - sign-off ``slack`` passes
+     - 
+     - sign-off ``slack`` passes
+     - 166 at global route
+     - deck passes (171 of 851 windows, and seeds 3 and 4)
+     - 
+     - r21_eqs32_signoff.rst

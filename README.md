@@ -61,7 +61,7 @@ its new die area as a goal.
 | level | queues | die | layout | sign-off | views committed | views built by `make views` |
 |---|---|---|---|---|---|---|
 | `eqs` | 24 | 346.518 x 218.160 um (75,596 um2, 1.588:1) | R18 | R20 at `ae14f31`: SIGNOFF PASS, 28 checks | `views/`, `doc/pin_order.rst` | `build/views/` |
-| `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | open | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
+| `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | open: R21 at `ae14f31` passed 23 checks, its audit unfinished | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
 
 ### Level eqs
 
@@ -160,14 +160,25 @@ leaves the other checks out).
 
 Open for `eqs32`:
 
-- The whole sign-off of the R19 layout from a clean clone
-  (`make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record`, about 3.3 hours) had
-  not ended at this commit: only one whole run fits the machine at a time,
-  and it was started (as run R21, in a clean clone of `ae14f31`) after R20
-  ended. Sign-off timing, clocks,
-  IR drop, power, DRC and the other layout checks of `eqs32` are therefore
-  not judged on the repaired RTL. Its last sign-off, R13 and R16 of release
-  1.1, is of the RTL before the repairs.
+- The whole sign-off of the R19 layout from a clean clone has no verdict.
+  `make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` in a clean clone of
+  `ae14f31` (run R21) started after R20, since only one whole run fits the
+  machine at a time; its build is R19's byte for byte (final DEF, GDS,
+  netlist and views), and it passed its seven own steps and 23 checks
+  (`rebuilt`, `size`, `design`, `structure`, `placement`, `grid`,
+  `crossings`, `equiv`, `lvs`, `bench`, `coverage`, `power`, `macros`,
+  `ir`, `rtl`, `parasitics`, `electrical`, `slack`, `corners`, `gatesim`,
+  `routing`, `drc`, `mutants`) in 8,504 s (record `runs/r21_eqs32_signoff.rst`). Its
+  audit of the constraints is far slower than that of `eqs`, and than
+  release 1.1's `eqs32`, whose whole run took 11,400 s: 8 to 9 port bits a minute
+  in `func` at SS in its first pass (2,381 bits, two passes), against at
+  least 34 a minute in the first pass of `eqs` in R20; if the second pass is
+  no faster, the whole run takes more than eight hours, longer than the
+  machine's sessions. Its cause is not known yet. Until a whole run ends, sign-off's
+  figures of `eqs32` on the repaired RTL are not recorded; its last whole
+  sign-off, R13 and R16 of release 1.1, is of the RTL before the repairs.
+- DRC draws with seeds 3 and 4 (`signoff run signoff/eqs32.toml --only
+  drc --seed N`) pass on the R19 layout, each on 171 of its 851 windows.
 - Global route ends with 166 tracks of overflow (168 after its first pass),
   one or two tracks over on single gcell edges, most in the hub's
   north-west; detailed routing starts from up to 200 and ends with no
