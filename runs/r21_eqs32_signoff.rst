@@ -63,9 +63,11 @@ written, was::
   01:30       1,214 of 2,381    1,320 of 2,381
   01:35       1,257             
   01:41       1,345             1,494              thru_in[203]
+  01:46       1,432             1,538              thru_in[282]
+  01:51       1,476             1,625              thru_in[321]
 
-so 8 to 9 bits a minute in ``func`` and about 17 in ``shift``, with each
-session's process at full use of one core. The audit's sessions started at
+so 8 to 17 bits a minute in either mode, with each session's process at
+full use of one core. The audit's sessions started at
 23:54 UTC. From 01:33 no other job ran on the machine, and the rate stayed
 the same, so it is not the two DRC draws that ran beside it until then. For ``eqs`` in R20 the first pass of both
 modes ended within 77 minutes of the audit's start (at least 34 bits a
@@ -75,6 +77,16 @@ second pass is no faster than the first, the whole run takes more than eight
 hours, longer than a session on this machine. Release 1.1's ``eqs32`` (R13)
 took 11,400 s for its whole run, audit included, so the slowdown came with
 the repaired RTL or its layout; its cause is not known yet.
+
+A probe in a plain OpenROAD session at SS, outside the sign-off command,
+on each level's sign-off database and extraction (R20's and R21's), with
+``constraints/eqs_func.sdc``: reading the extraction took 51 s (``eqs``)
+and 61 s (``eqs32``), the first full timing 64 s and 74 s, a path search
+from one port (``thru_in[300]``, ``in_data[5]``, ``fc_pause[0]``) about
+0.15 s at both levels, and timing again after a false path from one port
+about 5 s at both levels. The size of the timing graph alone therefore
+does not explain a rate four times lower; what the audit does for each port
+bit was not measured.
 
 More DRC draws
 --------------

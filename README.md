@@ -170,8 +170,8 @@ Open for `eqs32`:
   `ir`, `rtl`, `parasitics`, `electrical`, `slack`, `corners`, `gatesim`,
   `routing`, `drc`, `mutants`) in 8,504 s (record `runs/r21_eqs32_signoff.rst`). Its
   audit of the constraints is far slower than that of `eqs`, and than
-  release 1.1's `eqs32`, whose whole run took 11,400 s: 8 to 9 port bits a minute
-  in `func` at SS in its first pass (2,381 bits, two passes), against at
+  release 1.1's `eqs32`, whose whole run took 11,400 s: 8 to 17 port bits a
+  minute at SS in its first pass (2,381 bits, two passes), against at
   least 34 a minute in the first pass of `eqs` in R20; if the second pass is
   no faster, the whole run takes more than eight hours, longer than the
   machine's sessions. Its cause is not known yet. Until a whole run ends, sign-off's
