@@ -72,9 +72,11 @@ full use of one core. The audit's sessions started at
 the same, so it is not the two DRC draws that ran beside it until then. For ``eqs`` in R20 the first pass of both
 modes ended within 77 minutes of the audit's start (at least 34 bits a
 minute) and the second pass took about 90 minutes more. At the rates above
-the first pass of ``eqs32`` ends about two hours after 01:41, and if the
-second pass is no faster than the first, the whole run takes more than eight
-hours, longer than a session on this machine. Release 1.1's ``eqs32`` (R13)
+the first pass of ``eqs32`` ends at about 03:00 UTC, some three hours after
+the audit's start; if the second pass takes as long as the first (for
+``eqs`` it took longer), the whole run takes about seven hours or more,
+more than fits before the six-hour landing point of a session on this
+machine. Release 1.1's ``eqs32`` (R13)
 took 11,400 s for its whole run, audit included, so the slowdown came with
 the repaired RTL or its layout; its cause is not known yet.
 
@@ -85,7 +87,7 @@ and 61 s (``eqs32``), the first full timing 64 s and 74 s, a path search
 from one port (``thru_in[300]``, ``in_data[5]``, ``fc_pause[0]``) about
 0.15 s at both levels, and timing again after a false path from one port
 about 5 s at both levels. The size of the timing graph alone therefore
-does not explain a rate four times lower; what the audit does for each port
+does not explain a rate two to four times lower; what the audit does for each port
 bit was not measured.
 
 More DRC draws

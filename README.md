@@ -172,9 +172,10 @@ Open for `eqs32`:
   audit of the constraints is far slower than that of `eqs`, and than
   release 1.1's `eqs32`, whose whole run took 11,400 s: 8 to 17 port bits a
   minute at SS in its first pass (2,381 bits, two passes), against at
-  least 34 a minute in the first pass of `eqs` in R20; if the second pass is
-  no faster, the whole run takes more than eight hours, longer than the
-  machine's sessions. Its cause is not known yet. Until a whole run ends, sign-off's
+  least 34 a minute in the first pass of `eqs` in R20; if the second pass
+  takes as long as the first, the whole run takes about seven hours or
+  more, more than fits in a session on this machine before its landing
+  point. Its cause is not known yet. Until a whole run ends, sign-off's
   figures of `eqs32` on the repaired RTL are not recorded; its last whole
   sign-off, R13 and R16 of release 1.1, is of the RTL before the repairs.
 - DRC draws with seeds 3 and 4 (`signoff run signoff/eqs32.toml --only
