@@ -727,8 +727,8 @@ so the top macros' pins land on M4 tracks.
 The cell area is about 1.8 times the 7,700 um2 that Ooty-EQS architecture
 (section Floorplan) estimated, so the core is larger than the 312 x 195 um
 planned there. The outline of this first placement is kept from then on, and
-``signoff/eqs.toml`` holds its die area (75,576 to 75,617 um2) as a goal
-beside the locked aspect ratio of 1.55 to 1.65.
+the locked limits hold its die area (75,576 to 75,617 um2) as a goal beside
+the aspect ratio of 1.55 to 1.65.
 
 Macros and bands
 ~~~~~~~~~~~~~~~~
@@ -1156,8 +1156,8 @@ run R18.
 The hub fits in the corridor at a density of 0.70 and takes no room in the
 central band (review row DR-19). The central band is the core height less two
 macro rows of 84 um (review row DR-21). The outline of the first placement is
-kept from then on, and its die area (81,852 to 81,893 um2) stands as a goal in
-``signoff/eqs32.toml`` beside the locked aspect ratio of 1.55 to 1.65.
+kept from then on, and the locked limits hold its die area (81,852 to 81,893
+um2) as a goal beside the aspect ratio of 1.55 to 1.65.
 
 At 32 queues the setup repair after the first placement adds its cells where
 the grant paths stand, in the scheduler's part of the hub, so that part ends

@@ -110,10 +110,3 @@ built = "build/views/eqs_top_pins.*"
 [[rebuilt]]
 committed = "doc/pin_order.rst"
 built = "build/views/pin_order.rst"
-
-# The outline of the repaired RTL's first placement (run R18): 52% starting
-# utilization at 1.588:1, die 346.518 x 218.160 um.
-[[goal]]
-figure = "die_area_um2"
-min = 75576.0
-max = 75617.0

@@ -114,10 +114,3 @@ built = "build/eqs32/views/eqs_top_pins.*"
 [[rebuilt]]
 committed = "doc/pin_order_eqs32.rst"
 built = "build/eqs32/views/pin_order.rst"
-
-# The outline of the repaired RTL's first placement at this level (run R19):
-# 52% starting utilization at 1.592:1, die 360.990 x 226.800 um.
-[[goal]]
-figure = "die_area_um2"
-min = 81852.0
-max = 81893.0

@@ -54,9 +54,8 @@ after a `PRIO` change, the claim's effect from cycle t + 2, and which APB
 transfers a core reset meets). Each level then got one new layout: the hub
 region of `eqs` is sized for a fill of 0.65 (global route fell from 118 to
 40 tracks of overflow), and `eqs32` places again after the first setup
-repair (R19). The locked limits now carry the aspect-ratio goal (1.55 to
-1.65) for both levels, and each level's own sign-off configuration carries
-its new die area as a goal.
+repair (R19). The locked limits carry the aspect-ratio goal (1.55 to
+1.65) and each level's die area at its first placement as goals.
 
 | level | queues | die | layout | sign-off | views committed | views built by `make views` |
 |---|---|---|---|---|---|---|
@@ -91,7 +90,7 @@ not run on it: the project's own overflow row stands open (below).
 | size | about 50,000 instances (estimate at 32 queues) | 90,718 instances at synthesis (sign-off counts 90,463 cells, buffers and ties aside); count by unit in the plan (section Size) | R20, `scripts/size_by_unit.py` |
 | `NUM_QUEUES` | 24 to 40 | 24 | R01, R02 |
 | starting utilization | 52% | 52.01% | R20 |
-| outline | about 1.6:1 (locked goal 1.55 to 1.65) | die 346.518 x 218.160 um (75,596 um2), 1.588:1; core 342.198 x 213.840 um; the die area is the level's own goal | R20 |
+| outline | about 1.6:1 (locked goal 1.55 to 1.65) | die 346.518 x 218.160 um (75,596 um2), 1.588:1; core 342.198 x 213.840 um; the die area is a locked goal (75,576 to 75,617 um2) | R20 |
 | SLVT share | at most 35% of instances | 22.0% of the final cells (25,116 of 114,077) | R20 |
 | no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R20 |
 | static IR drop | within 2.5% per rail | VDD 0.59% (4.16 mV), VSS 0.56% (3.95 mV) | R20 |
