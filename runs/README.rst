@@ -228,3 +228,13 @@ Each run has a record beside this file.
      - deck passes (171 of 851 windows, and seeds 3 and 4)
      - 
      - r21_eqs32_signoff.rst
+   * - R22
+     - eqs32
+     - repaired RTL: ``make LEVEL=eqs32 signoff`` from a clean clone of ``a9b52ec`` (R19's layout, byte for byte), recorded; own steps passed, sign-off run in progress at this row's writing; a timing probe gives each input bit's search in the audit 5.4 s at ``eqs32`` and 3.7 s at ``eqs``
+     - 
+     - 
+     - 
+     - 166 at global route
+     - 
+     - 
+     - r22_eqs32_signoff.rst

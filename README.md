@@ -60,7 +60,7 @@ repair (R19). The locked limits carry the aspect-ratio goal (1.55 to
 | level | queues | die | layout | sign-off | views committed | views built by `make views` |
 |---|---|---|---|---|---|---|
 | `eqs` | 24 | 346.518 x 218.160 um (75,596 um2, 1.588:1) | R18 | R20 at `ae14f31`: SIGNOFF PASS, 28 checks | `views/`, `doc/pin_order.rst` | `build/views/` |
-| `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | open: R21 at `ae14f31` passed 23 checks, its audit unfinished | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
+| `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | open: R22 at `a9b52ec` running; R21 at `ae14f31` passed 23 checks, its audit unfinished | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
 
 ### Level eqs
 
@@ -159,26 +159,24 @@ leaves the other checks out).
 
 Open for `eqs32`:
 
-- The whole sign-off of the R19 layout from a clean clone has no verdict.
-  `make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` in a clean clone of
-  `ae14f31` (run R21) started after R20, since only one whole run fits the
-  machine at a time; its build is R19's byte for byte (final DEF, GDS,
-  netlist and views), and it passed its seven own steps and 23 checks
-  (`rebuilt`, `size`, `design`, `structure`, `placement`, `grid`,
-  `crossings`, `equiv`, `lvs`, `bench`, `coverage`, `power`, `macros`,
-  `ir`, `rtl`, `parasitics`, `electrical`, `slack`, `corners`, `gatesim`,
-  `routing`, `drc`, `mutants`) in 8,504 s (record `runs/r21_eqs32_signoff.rst`). Its
-  audit of the constraints is far slower than that of `eqs`, and than
-  release 1.1's `eqs32`, whose whole run took 11,400 s: 8 to 17 port bits a
-  minute at SS in its first pass (2,381 bits, two passes), against at
-  least 34 a minute in the first pass of `eqs` in R20; if the second pass
-  takes as long as the first, the whole run takes about seven hours or
-  more, more than fits in a session on this machine before its landing
-  point. Its cause is not known yet. Until a whole run ends, sign-off's
-  figures of `eqs32` on the repaired RTL are not recorded; its last whole
-  sign-off, R13 and R16 of release 1.1, is of the RTL before the repairs.
+- The whole sign-off of the R19 layout from a clean clone has no verdict
+  yet. Run R22, `make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` in a
+  clean clone of `a9b52ec` (record `runs/r22_eqs32_signoff.rst`), rebuilt
+  R19's layout byte for byte, passed its seven own steps and was in its
+  sign-off run when this README was written. The run before it, R21 at
+  `ae14f31`, passed its own steps and 23 checks but was ended by the stop
+  of its session in the audit of the constraints (record
+  `runs/r21_eqs32_signoff.rst`). That audit searches for paths from each
+  of the 1,248 input bits, twice in each mode, and at `eqs32` each search
+  takes about 5.4 s against 3.7 s at `eqs`, whatever the bit's fan-out
+  (a timing probe outside the sign-off command, R22): one pass takes about
+  1.9 hours at `eqs32`, and longer with other jobs beside it. Until a whole
+  run ends, sign-off's figures of `eqs32` on the repaired RTL are not
+  recorded; its last whole sign-off, R13 and R16 of release 1.1, is of the
+  RTL before the repairs.
 - DRC draws with seeds 3 and 4 (`signoff run signoff/eqs32.toml --only
-  drc --seed N`) pass on the R19 layout, each on 171 of its 851 windows.
+  drc --seed N`) pass on the R19 layout, each on 171 of its 851 windows;
+  with R21's own draw they reach 321 windows, and 530 are unchecked.
 - Global route ends with 166 tracks of overflow (168 after its first pass),
   one or two tracks over on single gcell edges, most in the hub's
   north-west; detailed routing starts from up to 200 and ends with no
