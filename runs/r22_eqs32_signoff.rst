@@ -72,17 +72,25 @@ or none: its cost follows the size of the whole timing graph, not the bit's
 fan-out, and ``eqs32``'s graph takes about 1.5 times as long as ``eqs``'s
 to time (the same ratio as the first full timing). Each pass searches from
 1,248 input bits, so at the probe's rates one pass takes about 77 minutes
-at ``eqs`` and about 1.9 hours at ``eqs32``. That matches R20, whose first
-pass ended within 77 minutes of the audit's start. R21's earlier projection
-counted every port bit at the same rate, but outputs cost nothing, and in
-the stretch of R21 with no other job on the machine (``thru_in`` bits,
-01:41 to 01:51 UTC) its rate was 4.6 s a bit, the probe's. R21's slower
-stretches ran beside two DRC draws of three threads each and the run's
-own checks. So no change of the design made the audit slow: the repaired
-RTL at 32 queues is 10% larger, and the search over the whole graph for
-each input bit, twice in each mode, is what takes the time. For R22 the
-two extra DRC draws started beside it were stopped after 20 minutes, and
-nothing else ran beside its audit.
+at ``eqs`` and about 1.9 hours at ``eqs32``. The first matches R20, whose
+first pass ended within 77 minutes of the audit's start. R21's projection
+of seven hours or more had counted every port bit at one rate, but a search
+to an output costs almost nothing.
+
+R22's own audit went at the same pace as R21's, although two DRC draws ran
+beside R21's and only the run's own checks beside R22's: both had searched
+1,345 bits of the first pass in ``func`` about 1 hour 45 minutes after the
+audit's start (1 h 42 min in R22, 1 h 47 min in R21). Counted from its
+output in five-minute steps, R22's audit spent about 6.1 s on each input
+bit of ``in_data``, ``in_sb`` and ``thru_in`` (05:24 to 06:09 UTC), a
+little more than the probe's search alone. Its sessions started at about
+04:17 UTC; the first pass ended at about 06:30 UTC in ``shift`` and about
+06:45 UTC in ``func``, and the second pass began about 20 minutes after
+the first had ended (06:50 UTC in ``shift``). So no change of the design made the audit slow: the
+repaired RTL at 32 queues is 10% larger, and the search over the whole
+graph for each input bit, twice in each mode, is what takes the time. Two
+extra DRC draws started beside R22 were stopped after 20 minutes, before
+its audit began.
 
 Sign-off run
 ------------

@@ -169,8 +169,8 @@ Open for `eqs32`:
   `runs/r21_eqs32_signoff.rst`). That audit searches for paths from each
   of the 1,248 input bits, twice in each mode, and at `eqs32` each search
   takes about 5.4 s against 3.7 s at `eqs`, whatever the bit's fan-out
-  (a timing probe outside the sign-off command, R22): one pass takes about
-  1.9 hours at `eqs32`, and longer with other jobs beside it. Until a whole
+  (a timing probe outside the sign-off command, R22), so R22's first pass
+  took about 2.4 hours at `eqs32`, the same pace as R21's. Until a whole
   run ends, sign-off's figures of `eqs32` on the repaired RTL are not
   recorded; its last whole sign-off, R13 and R16 of release 1.1, is of the
   RTL before the repairs.
