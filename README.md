@@ -252,9 +252,9 @@ checks of the layout, a scan shift through every chain of the placed netlist,
 the equivalence check of the placed netlist against the RTL, and the sign-off
 command's early check on the placed DEF, and the bench's queue-count check
 (`make bench-level-selftest`); then the self-tests of the own checks. On a
-clean clone of commit `a3d071f` with an empty `HOME` it passed its 24 steps
-in 32 minutes, with the whole sign-off run R18 beside it on the same
-machine. Other targets: `make synth`, `make place`, `make equiv`, `make
+clean clone of commit `7a73ee4` with an empty `HOME` it passed its 24 steps
+in 37 minutes, at the lowest scheduling priority beside the audit of the
+whole sign-off run R22 on the same machine. Other targets: `make synth`, `make place`, `make equiv`, `make
 early`, the layout stages `make cts`, `make groute`, `make route`, `make
 eco`, `make final` and `make gds`, `make views`, and `make model` for the
 Murphi models of the queue manager (outside CI).
