@@ -440,33 +440,31 @@ The layout of ``eqs32`` is made with the same copies of the memories' LEF
 views as ``eqs`` (section Estimates), and the same clearance between pins and
 supply bars is asked of the memories' own layouts.
 
-The block's own drop and power of ``eqs32``, fed at its M9 pins as for
-``eqs``, are from its whole sign-off run R13 (TT, ``workload`` test), which
-judged release 1.1's layout of ``eqs32`` (run R12, the RTL before the
-repairs); the layout of the repaired RTL (run R19) has not been through a
-whole sign-off yet. Those of ``eqs`` are of the repaired RTL (run R20):
+The block's own drop and power of each level, fed at its M9 pins, are from
+its whole sign-off run of the repaired RTL (TT, ``workload`` test): R20 for
+``eqs`` and R22 for ``eqs32``:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``eqs`` (R20)
-     - ``eqs32`` (R13)
+     - ``eqs32`` (R22)
    * - static drop, ``VDD``
      - 0.59% (4.16 mV)
-     - 0.49% (3.42 mV), worst at ``rebuffer4599`` (271.2, 220.1) um
+     - 0.52% (3.6 mV), worst at ``_133485_`` (53.4, 224.4) um
    * - static drop, ``VSS``
      - 0.56% (3.95 mV)
-     - 0.57% (4.00 mV), worst at ``_127676_`` (66.3, 219.8) um
+     - 0.56% (3.9 mV), worst at ``clkbuf_leaf_812_clk`` (211.4, 133.9) um
    * - power
      - 138.5 mW
-     - 140.9 mW
+     - 141.1 mW
    * - of it logic
      - 34.8 mW
-     - 37.3 mW
+     - 37.5 mW
    * - of it the macros' Liberty power
      - 51.7 mW
-     - 51.6 mW
+     - 51.5 mW
    * - of it the specified macro estimate
      - 52.0 mW
      - 52.0 mW

@@ -230,11 +230,11 @@ Each run has a record beside this file.
      - r21_eqs32_signoff.rst
    * - R22
      - eqs32
-     - repaired RTL: ``make LEVEL=eqs32 signoff`` from a clean clone of ``a9b52ec`` (R19's layout, byte for byte), recorded; own steps passed, sign-off run in progress at this row's writing; a timing probe gives each input bit's search in the audit 5.4 s at ``eqs32`` and 3.7 s at ``eqs``
-     - 
-     - 
-     - 
+     - repaired RTL: ``make LEVEL=eqs32 signoff`` from a clean clone of ``a9b52ec`` (R19's layout, byte for byte), recorded; SIGNOFF PASS, 28 checks, 8 of 8 steps, 22,085 s; a timing probe gives each input bit's search in the audit 5.4 s at ``eqs32`` and 3.7 s at ``eqs``
+     - +35.0 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
      - 166 at global route
-     - 
-     - 
+     - 0 router markers; deck passes (171 windows; with seeds 3 to 7, 429 of 851)
+     - 19,573
      - r22_eqs32_signoff.rst

@@ -95,5 +95,156 @@ its audit began.
 Sign-off run
 ------------
 
-The run was in progress when this record was written; its result follows
-in the next version of this record.
+``signoff run signoff/eqs32.toml -j 4 --record`` ran from 03:37 to 09:45
+UTC (22,085 s) and ended with **SIGNOFF PASS**: 28 checks passed, and
+``lock`` (no source of the locked limits beside a clean clone), ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` (18 figures written to
+``runs/signoff.csv``, not compared) do not apply. All eight steps of
+``make signoff`` passed (``8 passed, 0 failed``). The locked die-area goal
+of ``eqs32`` (81,852 to 81,893 um2) is among the 9 goals passed (81,873
+um2). Excerpt of the run's output::
+
+  PASS  slack        36 of 36 items passed, 2310 s
+  PASS  ir           2 of 2 items passed, 3351 s
+  PASS  gatesim      24 of 24 items passed, 5442 s
+  PASS  drc          3 of 3 items passed, 8156 s
+          note: the deck ran on 171 of the die's 851 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 8666 s
+          note: survivor 97 (control): rtl/eqs_qmgr.sv:407: bit 0 of a constant inverted in 'if (read_here) begin', ...
+  PASS  exceptions   3 of 3 items passed, 22082 s
+  PASS  clocks       16 of 16 items passed, 22082 s
+  PASS  constrained  19 of 19 items passed, 22082 s
+  PASS  sdc          21 of 21 items passed, 22085 s
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS eqs32: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+  8 passed, 0 failed
+
+The audit's second pass began at about 07:10 UTC in ``func`` and ended at
+about 09:45 UTC, so each pass took about 2.5 hours in ``func``, the slower
+mode. From 06:52 UTC, at the lowest scheduling priority, ``make ci`` in a
+clean clone of ``7a73ee4`` and DRC draws (below) ran beside the second
+pass; its pace equalled the first pass's.
+
+.. image:: r19_final_small.png
+
+Sign-off figures
+----------------
+
+From the run's ``report.json``, against release 1.1's layout of ``eqs32``
+(R13, the RTL before the repairs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13
+     - R22
+   * - setup slack in ``func``, SS / TT / FF
+     - +27.6 / +199.0 / +258.2 ps
+     - +35.0 / +158.1 / +220.3 ps
+   * - setup slack in ``shift``, SS
+     - +6.47 ns
+     - +6.44 ns
+   * - hold slack, SS / TT / FF (both modes)
+     - +25.2 / +15.3 / +8.6 ps
+     - +23.5 / +13.3 / +7.3 ps
+   * - worst slew (limit 0.32 ns at SS)
+     - 0.258 ns
+     - 0.256 ns (``hold71649/Y``)
+   * - clock-pin slew at TT (limit 60 ps)
+     - 28.3 ps
+     - 28.1 ps, 0 of 19,109 pins over
+   * - port registers from the mean clock arrival, SS (limit 55.6 ps)
+     - 31.4 ps
+     - 29.9 ps (``u_writer.i_data[312]``), 0 of 2,307 over
+   * - clock skew, latency at SS
+     - 47.4 ps, not recorded
+     - 53.8 ps, 312 ps
+   * - static IR drop, VDD / VSS (limit 2.5%)
+     - 0.49% / 0.57%
+     - 0.52% (3.6 mV) / 0.56% (3.9 mV)
+   * - power at TT, ``workload``
+     - 140.9 mW
+     - 141.1 mW
+   * - DRC
+     - 3 of 3, 166 of 828 windows
+     - 3 of 3, 171 of 851 windows, 0 judged markers
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.6%, 99.0%
+     - 99.6%, 99.1%
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - timed endpoints, exceptions
+     - 83,140, 18
+     - 84,036, 18 (280 endpoints excepted)
+   * - wire length, vias
+     - 1,596,180 um
+     - 1,658,856 um, 1,668,755 vias; 0 opens, shorts or rule markers
+   * - synthesized cells (sign-off's count)
+     - 104,472
+     - 114,763
+
+The worst setup path at SS, +35.0 ps, runs from a rate register of queue 4
+into its token bucket (``u_regs.g_queue[4].u_rate.q[0]`` to
+``u_shaper.g_queue[4].tokens[23]``), the same kind of path as at ``eqs``
+(R20); the grant among 32 queues, the worst path of R13, is no longer the
+worst. At TT and FF the worst is ``in_valid`` into the input clock gate's
+enable (``u_writer.u_input_gate.u_icg/ENA``). The worst hold path, +7.3 ps
+at FF, is a scan shift path (``u_reader.egress_data_q[3]`` to the ``SI``
+pin of ``u_writer.i_data[438]``), as at SS and TT (+23.5 and +13.3 ps).
+
+Power of the ``workload`` test at TT, as sign-off counts it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - R13
+     - R22
+   * - logic (clock, sequential, combinational)
+     - 37.3 mW
+     - 37.5 mW (8.5, 18.4, 10.7)
+   * - macros, their own Liberty power and the specification's estimate
+     - 103.6 mW (51.6 + 52.0)
+     - 103.5 mW (51.5 + 52.0)
+   * - total
+     - 140.9 mW
+     - 141.1 mW
+
+The drop analysis carries both macro figures, so it errs high. The worst
+VDD drop is at ``_133485_`` (53.4, 224.4) um, at the die's north edge, and
+the worst VSS drop at ``clkbuf_leaf_812_clk`` (211.4, 133.9) um.
+
+More DRC draws
+--------------
+
+On R21's clone's build of the same layout,
+``signoff run signoff/eqs32.toml --only drc --seed N`` passed for N = 5,
+6 and 7 (3 of 3 items each, 171 of the 851 windows each, 3,186 s, 2,891 s
+and 2,963 s), beside R22's second pass and after it. With the draws of
+seeds 3 and 4 (R21) and the run's own draw they reached 429 of the 851
+windows; 422 windows were never checked. Windows were told apart as for
+``eqs`` in R20, by the box of each window's clipped GDS, leaving out shapes
+that span more than 30 um; the draws in turn (own, 3 to 7) reached 171, 90,
+60, 46, 38 and 24 new windows.
+
+On R20's clone's build of ``eqs`` (R18's layout, the signed-off one),
+``signoff run signoff/eqs.toml --only drc --seed N`` passed for N = 8, 9
+and 10 (3 of 3 items each, 154 of the 770 windows each, 2,631 s, 2,521 s
+and 2,602 s). With R20's own draw and seeds 3 to 7 they reach 440 of the
+770 windows of ``eqs`` (393 before them), and 330 were never checked; the
+same count reproduces R20's figures of 369 and 393 after five and six
+draws.
+
+Not done
+--------
+
+- ``signoff run --release`` of ``eqs32`` at this layout was not run; the
+  project's own row ``eqs32_global_route_overflow`` stands in
+  ``signoff/pending`` (166 tracks at global route, detailed routing ends
+  with no router marker).

@@ -21,17 +21,17 @@ eqs32,bench_cycles,2500
 eqs32,bench_grant_to_beat_cycles,5
 eqs32,bench_in_rate_pct,100
 eqs32,bench_out_rate_pct,100
-eqs32,cell_area_um2,18139.5
-eqs32,core_area_um2,77010
-eqs32,die_area_um2,79496.1
-eqs32,die_aspect_ratio,1.60607
+eqs32,cell_area_um2,19573.2
+eqs32,core_area_um2,79351.9
+eqs32,die_area_um2,81872.5
+eqs32,die_aspect_ratio,1.59167
 eqs32,excepted_endpoints,280
 eqs32,exceptions,18
-eqs32,hold_slack_ns,0.008644
+eqs32,hold_slack_ns,0.007346
 eqs32,max_delays_ns,11.111
 eqs32,period_ns,1.111
-eqs32,power_mw,140.887
-eqs32,setup_slack_ns,0.027561
-eqs32,synth_cells,104472
-eqs32,timed_endpoints,83140
-eqs32,wire_length_um,1.59618e+06
+eqs32,power_mw,141.074
+eqs32,setup_slack_ns,0.03496
+eqs32,synth_cells,114763
+eqs32,timed_endpoints,84036
+eqs32,wire_length_um,1.65886e+06

@@ -13,12 +13,14 @@ on its own outline. Each level's design description (`design.json`,
 `designs/eqs32.json`) selects the queue count.
 
 Main holds the RTL with five faults of release 1.1 repaired (section RTL
-changes) and a new layout of each level. `eqs` on it is signed off: `make
-signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `ae14f31`
-ended with **SIGNOFF PASS** (run R20). The new layout of `eqs32` (R19) is
-built and checked by the project's own steps, and its sign-off is open.
-Release 1.1 (commit `67da24b`) still holds both levels as they were before
-the repairs.
+changes) and a new layout of each level, and both levels on it are signed
+off: `make signoff SIGNOFF_FLAGS=--record` from a clean clone ended with
+**SIGNOFF PASS** for `eqs` at commit `ae14f31` (run R20) and for `eqs32`
+at commit `a9b52ec` (run R22). The commits after them change documents,
+run records and the sign-off configurations' goals, which the locked limits
+now hold, and no design, constraint, flow or view. No release has been made
+of the repaired RTL: release 1.1 (commit `67da24b`) still holds both levels
+as they were before the repairs.
 
 ![Layout of eqs (run R18)](runs/r18_final_small.png)
 
@@ -60,7 +62,7 @@ repair (R19). The locked limits carry the aspect-ratio goal (1.55 to
 | level | queues | die | layout | sign-off | views committed | views built by `make views` |
 |---|---|---|---|---|---|---|
 | `eqs` | 24 | 346.518 x 218.160 um (75,596 um2, 1.588:1) | R18 | R20 at `ae14f31`: SIGNOFF PASS, 28 checks | `views/`, `doc/pin_order.rst` | `build/views/` |
-| `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | open: R22 at `a9b52ec` running; R21 at `ae14f31` passed 23 checks, its audit unfinished | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
+| `eqs32` | 32 | 360.990 x 226.800 um (81,873 um2, 1.592:1) | R19 | R22 at `a9b52ec`: SIGNOFF PASS, 28 checks | `views/eqs32/`, `doc/pin_order_eqs32.rst` | `build/eqs32/views/` |
 
 ### Level eqs
 
@@ -95,7 +97,7 @@ not run on it: the project's own overflow row stands open (below).
 | no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R20 |
 | static IR drop | within 2.5% per rail | VDD 0.59% (4.16 mV), VSS 0.56% (3.95 mV) | R20 |
 | power | | 138.5 mW at TT on the `workload` test: logic 34.8 mW, macros 103.7 mW (51.7 their Liberty power, 52.0 the specification's estimate) | R20 |
-| DRC | no class beyond a stock block's | pass (`drc` 3 of 3, 0 judged markers, on 154 of 770 windows); draws with seeds 3 to 7 pass too, 393 of 770 windows reached in all | R20 |
+| DRC | no class beyond a stock block's | pass (`drc` 3 of 3, 0 judged markers, on 154 of 770 windows); draws with seeds 3 to 10 pass too, 440 of 770 windows reached in all | R20, R22 |
 | LVS | clean | pass (`lvs`; the macros are black boxes) | R20 |
 | routing | no open, short or marker | 0 of 120,838 nets open, 0 shorts, 0 rule markers; 1,437,048 um of wire | R20 |
 | scan chains | about 16, one clock each | 16 chains, 1,099 or 1,100 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R20 |
@@ -115,8 +117,8 @@ Open for `eqs`:
   stage's decap fill and last detailed route, against the 10 ps that the
   hold repair keeps in hand before that route; a block's hold can read a
   few picoseconds worse in the chip's flat timing.
-- DRC is judged on windows; 377 of the 770 windows were taken by neither
-  R20's draw nor the draws with seeds 3 to 7, and are unchecked.
+- DRC is judged on windows; 330 of the 770 windows were taken by neither
+  R20's draw nor the draws with seeds 3 to 10, and are unchecked.
 - `signoff run --release` was not run on this layout.
 - Mutant 0 of the draw at 24 queues survives: one bit of the top block's
   claim offer stuck at 1. The top block loses every class tie and its false
@@ -144,49 +146,72 @@ built by the same scripts as `eqs` with the settings of
 `flow/levels/eqs32.tcl` and signed off by `signoff/eqs32.toml`
 (`make LEVEL=eqs32 ...`). Its layout of the repaired RTL is run R19 (record
 `runs/r19_eqs32_repaired_layout.rst`): die 360.990 x 226.800 um at 52.00%,
-a second placement after the first setup repair, detailed routing with no
-router marker, and in the flow's own timing setup +24.5 ps at SS and hold
-+10.0 ps at FF, with the grant loop at +42.1 ps routed. The project's own
-checks pass on it: floorplan, SLVT 19.8% of the final cells, pin order, the
-view checks (largest differences 1.10 ps at SS and 0.61 ps at FF), no
-256x256 macro, a scan shift through its 16 chains (19,109 flip-flops), the
-four-state run and the equivalence of the placed netlist with the
-synthesized one. On the repaired RTL at 32 queues the bench passes its 12
-runs, with 99.6% of lines and 99.1% of branches covered and mutants 30 of
-30 and 19 of 20 in control caught (`signoff run signoff/eqs32.toml --only
-design,bench,coverage,mutants` at commit `e4428d7`, SIGNOFF PARTIAL as it
-leaves the other checks out).
+a second placement after the first setup repair, and detailed routing with
+no router marker.
+
+It is signed off by run R22 (record `runs/r22_eqs32_signoff.rst`): `make
+LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
+`a9b52ec` rebuilt the level from the RTL to GDS and its hand-off views,
+R19's layout byte for byte, passed the seven own steps and ended the whole
+`signoff run` with **SIGNOFF PASS** (28 checks passed; `lock`, `frozen`,
+`antenna`, `levels`, `faults` and `record` do not apply; 22,085 s). Its
+figures are the rows of `eqs32` in `runs/signoff.csv`. The run before it,
+R21 at `ae14f31`, passed its own steps and 23 checks and was ended by the
+stop of its session in the audit of the constraints, with no verdict
+(record `runs/r21_eqs32_signoff.rst`).
+
+| target | required | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, OCV 5%, uncertainty 33 ps | 1.111 ns, setup slack >= 0 | +35.0 ps at SS (a queue's rate register into its token bucket), +158.1 ps at TT, +220.3 ps at FF | R22 |
+| `shift` mode | setup and hold >= 0 | setup +6.44 ns at SS; hold as in `func` | R22 |
+| hold at SS, TT and FF | >= 0 | +23.5 ps, +13.3 ps, +7.3 ps (all three scan shift paths into `SI` pins) | R22 |
+| clock-pin slew at TT | at most 60 ps | 28.1 ps at worst, 0 of 19,109 clock pins over | R22 |
+| port registers from the mean clock arrival at SS | at most 5% of the period (55.6 ps) | 29.9 ps at worst, 0 of 2,307 over; clock skew 53.8 ps, latency 312 ps | R22 |
+| slew, load, port buffers | Liberty's limits, a buffer at every port | pass (`electrical` 13 of 13); worst slew 0.256 ns against 0.32 ns | R22 |
+| ingress and egress rate with every queue active | 100% each way | 100% in, 100% out | R22, bench `workload` |
+| grant to first egress beat | at most 6 cycles | 5 cycles | R22, bench `workload` |
+| size | about 50,000 instances (estimate at 32 queues) | 114,783 instances at synthesis (sign-off counts 113,753 cells, buffers and ties aside) | R22 |
+| `NUM_QUEUES` | 24 to 40 | 32 | R22 |
+| starting utilization | 52% | 52.00% | R22 |
+| outline | about 1.6:1 (locked goal 1.55 to 1.65) | die 360.990 x 226.800 um (81,873 um2), 1.592:1; the die area is a locked goal (81,852 to 81,893 um2) | R22 |
+| SLVT share | at most 35% of instances | 19.8% of the final cells (28,210 of 142,127) | R22 |
+| no 256x256 macro in netlist or layout | none | none in the netlist and the final DEF | R22 |
+| static IR drop | within 2.5% per rail | VDD 0.52% (3.6 mV), VSS 0.56% (3.9 mV) | R22 |
+| power | | 141.1 mW at TT on the `workload` test: logic 37.5 mW, macros 103.5 mW (51.5 their Liberty power, 52.0 the specification's estimate) | R22 |
+| DRC | no class beyond a stock block's | pass (`drc` 3 of 3, 0 judged markers, on 171 of 851 windows); draws with seeds 3 to 7 pass too, 429 of 851 windows reached in all | R22 |
+| LVS | clean | pass (`lvs`; the macros are black boxes) | R22 |
+| routing | no open, short or marker | 0 opens, 0 shorts, 0 rule markers; 1,658,856 um of wire | R22 |
+| scan chains | about 16, one clock each | 16 chains, 1,269 or 1,270 flip-flops on `clk`, 72 on `pclk`; a pattern passes through each on the final netlist | R22 |
+| no unknown control output after reset | none | none in the four-state run | R22 |
+| gate-level runs | every run on both netlists | 24 of 24 | R22 |
+| coverage | lines and branches at least 90% | 99.6% of lines, 99.1% of branches | R22 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 97, below) | R22 |
+
+The per-VL claim ranking and the next packet's credit compare grew the
+level by about 10% (114,783 instances at synthesis against 104,492 in
+release 1.1). The sign-off run of `eqs32` takes about six hours, most of it
+in the audit of the constraints, which searches for paths from each of the
+1,248 input bits twice in each mode; each search costs about 5.4 s at
+`eqs32` and 3.7 s at `eqs`, whatever the bit's fan-out (a timing probe
+outside the sign-off command, `runs/r22_port_search.tcl`, R22). A whole run
+of `eqs32` therefore has to start at the beginning of a session.
 
 Open for `eqs32`:
 
-- The whole sign-off of the R19 layout from a clean clone has no verdict
-  yet. Run R22, `make LEVEL=eqs32 signoff SIGNOFF_FLAGS=--record` in a
-  clean clone of `a9b52ec` (record `runs/r22_eqs32_signoff.rst`), rebuilt
-  R19's layout byte for byte, passed its seven own steps and was in its
-  sign-off run when this README was written. The run before it, R21 at
-  `ae14f31`, passed its own steps and 23 checks but was ended by the stop
-  of its session in the audit of the constraints (record
-  `runs/r21_eqs32_signoff.rst`). That audit searches for paths from each
-  of the 1,248 input bits, twice in each mode, and at `eqs32` each search
-  takes about 5.4 s against 3.7 s at `eqs`, whatever the bit's fan-out
-  (a timing probe outside the sign-off command, R22), so R22's first pass
-  took about 2.4 hours at `eqs32`, the same pace as R21's. Until a whole
-  run ends, sign-off's figures of `eqs32` on the repaired RTL are not
-  recorded; its last whole sign-off, R13 and R16 of release 1.1, is of the
-  RTL before the repairs.
-- DRC draws with seeds 3 and 4 (`signoff run signoff/eqs32.toml --only
-  drc --seed N`) pass on the R19 layout, each on 171 of its 851 windows;
-  with R21's own draw they reach 321 windows, and 530 are unchecked.
 - Global route ends with 166 tracks of overflow (168 after its first pass),
   one or two tracks over on single gcell edges, most in the hub's
   north-west; detailed routing starts from up to 200 and ends with no
   router marker (R19). The row `eqs32_global_route_overflow` stands in
   `signoff/pending`.
-- The flow's own clock session at TT reads 65.0 ps of slew at worst, with 3
-  clock pins over 60 ps (R19); sign-off's `clocks` check, which passed
-  R13's layout at 28.3 ps, has not judged this one.
-- The per-VL claim ranking and the next packet's credit compare grew the
-  level by about 10% (114,783 instances at synthesis against 104,492).
+- `signoff run --release` was not run on this layout.
+- DRC is judged on windows; R22's draw and the draws with seeds 3 to 7
+  reach 429 of the 851 windows, and 422 are unchecked.
+- Hold at FF is +7.3 ps at sign-off, on a scan shift path; as for `eqs`,
+  a block's hold can read a few picoseconds worse in the chip's flat
+  timing.
+- Mutant 97 in the control draw survives, as at `eqs` (entry 7 of a link
+  write buffer, unreachable). The other weaknesses listed for `eqs`
+  (assertions during reset, the memories' LEF copies) hold here too.
 
 ### Release 1.1
 
@@ -197,12 +222,14 @@ signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit ended with
 --release` on that build ended with **SIGNOFF PASS** under the release bars
 (R16 and R17). `eqs` of release 1.1 is release 1.0 (commit `0e54d53`,
 run R11) byte for byte. The five faults above are in that RTL. Its figures
-stand in the run records R11, R13, R14, R16 and R17, and in the rows of
-`runs/signoff.csv` for `eqs32` (the rows of `eqs` are R20's).
+stand in the run records R11, R13, R14, R16 and R17; the rows of
+`runs/signoff.csv` are those of the repaired RTL (R20 for `eqs`, R22 for
+`eqs32`).
 
 The trial patches of run R15 (`runs/r15_overflow/`) apply to commit
 `67da24b`; they stand outside the build and CI. The second placement of
 one of them is now part of the flow (R19).
+
 ## Hand-off views
 
 `make views` builds them from the final layout into `build/views/`, one corner
@@ -267,7 +294,8 @@ the scan shift through every chain of the final netlist, the macro,
 threshold, pin order and view checks on the final layout and a whole
 `signoff run`. Its audit of the constraints searches from every port bit
 twice and is the longest check: the whole run took 3 h 17 min for `eqs`
-in R20 (2 h 22 min in R11) and 3 h 10 min for `eqs32` in R13. Only one whole run fits the machine's
+in R20 and 6 h 8 min for `eqs32` in R22 (3 h 10 min in R13, at release
+1.1). Only one whole run fits the machine's
 memory at a time. `make LEVEL=eqs32 signoff` does the same for `eqs32`. It
 runs outside CI, and prints how many of these steps passed. `make signoff
 SIGNOFF_FLAGS=--record` records the run's figures in `runs/signoff.csv`,
